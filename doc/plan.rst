@@ -719,8 +719,10 @@ Every core access therefore takes two cycles more than the unit's own answer. Th
 Resets
 ~~~~~~
 
-Each reset pin goes to two reset synchronizers, one in each domain. The copy in the other domain clears that domain's end of the crossing.
-A domain's own reset is released two of its cycles after the other domain's copy is released, so the far end has been cleared before either side runs again.
+Each reset pin goes to two reset synchronizers, one in each domain. A domain's own reset is released two of its cycles after the other domain's copy of its pin is released.
+The core reset's copy in the fabric domain clears the fabric end of the crossing. The core end of the crossing is cleared under a fabric reset by a third synchronizer in the core domain, fed by the fabric reset itself, not by the pin.
+It stays asserted until two core edges after the fabric reset ends, so the fabric end has cleared its request toggle on a fabric edge and that value has crossed before the core end runs again. A new request changes its toggle two fabric edges after the fabric reset ends at the earliest.
+A copy of the pin alone, as first built, could be released before the first fabric edge of a short pulse: the core end then replayed the last request and answered the next access with its stale reply. Run ``reset_fab`` found it from two of four random start states at gate level and from the same start state in RTL.
 
 .. list-table::
    :header-rows: 1
@@ -741,11 +743,15 @@ A domain's own reset is released two of its cycles after the other domain's copy
    * - fabric reset
      - ``clk_fab``
      - with ``rst_fab_n`` low, asynchronously
-     - at the second ``clk_fab`` edge after its core copy is released
-   * - fabric reset copy
+     - at the second ``clk_fab`` edge after its core pin copy is released
+   * - fabric pin copy (holds the fabric reset)
      - ``clk_core``
      - with ``rst_fab_n`` low, asynchronously
      - at the second ``clk_core`` edge after ``rst_fab_n`` rises
+   * - fabric reset copy (clears the core end of the handshake)
+     - ``clk_core``
+     - with the fabric reset, asynchronously
+     - at the second ``clk_core`` edge after the fabric reset is released
 
 .. list-table:: Each reset alone and together
    :header-rows: 1
@@ -959,7 +965,9 @@ A scan shift simulation through every chain of the netlist, and a short four-sta
 Verification
 ------------
 
-The RTL is frozen at commit cc8f7d4. A later change to it needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit cc8f7d4. A later change to it needs a reason from a report, a review or a failing test. Changes since the freeze:
+
+* The core end of the configuration handshake is cleared from the fabric reset, not from its pin (section Resets). Reason: run ``reset_fab`` failed at gate level in the whole sign-off run ``signoff3``, and in RTL from the same random start state.
 
 The block is checked at its pins by one self-checking testbench, written from the specification by someone other than the RTL's authors.
 It drives all eight ingress ports with a block in every cycle and the multiframe strobe, programs the block through AHB-Lite as software does, and compares all 66 bits of every egress block in every cycle with a reference model.

@@ -7,11 +7,12 @@ module psw_reset_ctrl (
   output logic core_rst,      // core domain reset
   output logic fab_rst,       // fabric domain reset
   output logic core_rst_fab,  // core reset seen in the fabric domain
-  output logic fab_rst_core   // fabric reset seen in the core domain
+  output logic fab_rst_core   // fabric domain reset seen in the core domain
 );
 
   logic core_release_n;
   logic fab_release_n;
+  logic fab_pin_core;
 
   // COPIES FOR THE OTHER DOMAIN
   psw_reset_sync u_core_in_fab (
@@ -23,18 +24,17 @@ module psw_reset_ctrl (
   psw_reset_sync u_fab_in_core (
     .clk         (clk_core),
     .rst_n_async (rst_fab_n),
-    .rst_out     (fab_rst_core)
+    .rst_out     (fab_pin_core)
   );
 
   // OWN DOMAIN RESETS
-  // Each domain is released only after the other domain's copy has been
-  // released, so the far end of the handshake has been cleared first and
-  // no access can be replayed. The copy is a flop output, so the gate
-  // cannot glitch while the pin is high. At the functional clocks the core
-  // copy of the fabric reset is always released first, and the fabric gate
-  // only matters where the two clocks come closer.
+  // Each domain is released only after the other domain's copy of its pin
+  // has been released. The copy is a flop output, so the gate cannot
+  // glitch while the pin is high. At the functional clocks the core copy
+  // of the fabric pin is always released first, and the fabric gate only
+  // matters where the two clocks come closer.
   assign core_release_n = rst_core_n & ~core_rst_fab;
-  assign fab_release_n = rst_fab_n & ~fab_rst_core;
+  assign fab_release_n = rst_fab_n & ~fab_pin_core;
 
   psw_reset_sync u_core (
     .clk         (clk_core),
@@ -46,6 +46,21 @@ module psw_reset_ctrl (
     .clk         (clk_fab),
     .rst_n_async (fab_release_n),
     .rst_out     (fab_rst)
+  );
+
+  // CORE END OF THE HANDSHAKE UNDER A FABRIC RESET
+  // The core end is cleared from the fabric reset itself, not from the pin,
+  // so it stays cleared until the fabric end has cleared its request toggle
+  // on a fabric edge and that value has crossed. A copy of the pin alone
+  // could be released before the first fabric edge of a short pulse, and the
+  // core end then replayed the last request and answered the next one with
+  // its stale reply. A new request needs two fabric edges after the fabric
+  // reset ends before its toggle changes, and this copy ends two core edges
+  // after it.
+  psw_reset_sync u_fab_clear_in_core (
+    .clk         (clk_core),
+    .rst_n_async (~fab_rst),
+    .rst_out     (fab_rst_core)
   );
 
 endmodule
