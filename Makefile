@@ -179,7 +179,7 @@ bumps: $(BUILD)/final/psw.def
 
 # HAND-OFF VIEWS
 VIEWS := $(BUILD)/views
-views: $(addprefix $(VIEWS)/,psw.gds psw.lef psw_slow.lib psw_fast.lib psw.v psw.spef psw.sdc)
+views: $(addprefix $(VIEWS)/,psw.gds psw.lef psw_slow.lib psw_typ.lib psw_fast.lib psw.v psw.spef psw.sdc)
 
 $(VIEWS)/psw.gds: $(BUILD)/final/psw.gds
 	@mkdir -p $(@D)

@@ -162,7 +162,7 @@ Hand-off views
      - the routed block merged with the kit's cell layouts. The kit has no layout for the memories, so they stay empty cells of their own names, for the chip to fill
    * - abstract LEF
      - outline, pins, supply straps and the blockage of every layer in use
-   * - Liberty, SS and FF
+   * - Liberty, SS, TT and FF
      - timing models of the routed netlist with its parasitics, one corner each, written from the functional constraints without their input drivers so that the chip counts its own. A report of the ``clk_core`` latency stands beside each
    * - netlist
      - the routed gate netlist, scan chains included

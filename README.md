@@ -43,7 +43,7 @@ The project needs the machine's `signoff` command for sign-off, and the tools na
     make ci          # the test command: function checks, the flow through detailed routing, equivalence, early sign-off
     make             # every stage to GDS, in build/
     make signoff     # the whole sign-off run, our own measurements, the clock report and the hand-off views
-    make views       # GDS, abstract LEF, Liberty for SS and FF, netlist, SPEF and SDC
+    make views       # GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC
     tb/run.sh        # the testbench in Verilator
     make model       # the Murphi protocol models (outside CI)
 
