@@ -12,6 +12,7 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
 .PHONY: all synth floorplan place cts route final check check_route equiv equiv_fault early ci measure clock_report views
+.PHONY: scan_flush four_state_reset
 .PHONY: signoff full_signoff bumps clean FORCE
 all: final
 
@@ -173,6 +174,42 @@ clock_report: $(BUILD)/final/psw.def
 	  tail -20 $(LOGS)/clock_report_fault.log; echo "clock report did not judge the low limits of tests/cases"; exit 1; \
 	else echo "clock report failed the low limits, as it must"; fi
 
+# GATE-LEVEL CHECKS
+# Both simulate the final netlist as it stands, so make final comes first. Each must also fail
+# on its faulty copy of the netlist from tests/cases, or it proves nothing.
+GATE_NETLIST = $(BUILD)/final/psw.v
+
+# A scan shift through every chain, with each chain's length and inversion traced from the netlist.
+scan_flush:
+	@mkdir -p $(LOGS)
+	$(call run_stage,scan_flush,sh tb/gate/scan_flush.sh $(GATE_NETLIST) $(BUILD)/scan_flush)
+	@grep -E '^(PASS|FAIL) ' $(LOGS)/scan_flush.log
+	@mkdir -p $(BUILD)/scan_flush_fault
+	sh tests/cases/scan_chain_break.sh $(GATE_NETLIST) $(BUILD)/scan_flush_fault/psw.v
+	@status=0; sh tb/gate/scan_flush.sh $(BUILD)/scan_flush_fault/psw.v $(BUILD)/scan_flush_fault \
+	    > $(LOGS)/scan_flush_fault.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "scan_flush passed the broken chain of tests/cases"; exit 1; \
+	  elif [ $$status -ne 1 ] || ! grep '^FAIL chain' $(LOGS)/scan_flush_fault.log; then \
+	    tail -20 $(LOGS)/scan_flush_fault.log; echo "scan_flush did not judge the broken chain of tests/cases"; exit 1; \
+	  else echo "scan_flush failed the broken chain, as it must"; fi
+
+# From all-X through both resets, with each pin released first: no control output may be
+# unknown after reset.
+four_state_reset:
+	@mkdir -p $(LOGS)
+	$(call run_stage,four_state_reset,sh tb/gate/four_state_reset.sh $(GATE_NETLIST) $(BUILD)/four_state_reset)
+	@grep -E '^(PASS|FAIL|NOTE) ' $(LOGS)/four_state_reset.log
+	@mkdir -p $(BUILD)/four_state_reset_fault
+	python3 tests/cases/reset_loss.py $(GATE_NETLIST) $(BUILD)/four_state_reset_fault/psw.v
+	@status=0; sh tb/gate/four_state_reset.sh $(BUILD)/four_state_reset_fault/psw.v $(BUILD)/four_state_reset_fault \
+	    > $(LOGS)/four_state_reset_fault.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "four_state_reset passed the lost reset of tests/cases"; exit 1; \
+	  elif [ $$status -ne 1 ] || ! grep '^FAIL ahb_hreadyout' $(LOGS)/four_state_reset_fault.log; then \
+	    tail -20 $(LOGS)/four_state_reset_fault.log; echo "four_state_reset did not judge the lost reset of tests/cases"; exit 1; \
+	  else echo "four_state_reset failed the lost reset, as it must"; fi
+
 # The bump feed points for static IR, from the M9 straps of the final layout.
 bumps: $(BUILD)/final/psw.def
 	python3 flow/bumps.py $< signoff/psw_bumps.toml
@@ -213,7 +250,7 @@ SIGNOFF_JOBS ?= 4
 signoff:
 	@$(MAKE) --no-print-directory final
 	@status=0; summary=""; \
-	  for part in full_signoff measure clock_report views; do \
+	  for part in full_signoff measure clock_report scan_flush four_state_reset views; do \
 	    if $(MAKE) --no-print-directory $$part; then summary="$$summary PASS:$$part"; else summary="$$summary FAIL:$$part"; status=1; fi; \
 	  done; \
 	  echo "== signoff summary"; for line in $$summary; do echo "$$line" | tr ':' ' '; done; \
