@@ -127,7 +127,7 @@ foreach entry $memories {
 
 # REPAIR
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 5
+repair_timing -setup -hold -hold_margin 10
 detailed_placement
 check_placement
 

@@ -23,7 +23,10 @@ estimate_parasitics -global_routing
 # on the scan enable tree and on long repair buffer chains, once extracted. Slew is
 # repaired here with a margin against the routed wires.
 repair_design -slew_margin 15
-repair_timing -setup -hold -hold_margin 5
+
+# Hold keeps 10 ps in hand, because the chip's flat timing reads hold inside a block a few
+# ps worse than the block's own run does.
+repair_timing -setup -hold -hold_margin 10
 
 # The scan enable tree is held constant by case analysis in the functional constraints, so
 # repair never saw its slew. Sign-off reads it in both modes, and found it at 387 ps against
