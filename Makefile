@@ -161,14 +161,17 @@ measure: $(BUILD)/final/psw.def
 	python3 flow/vt_share.py $(BUILD)/synth/psw.v
 	$(call run_stage,measure,DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final/psw.spef $(LAYOUT) flow/measure.tcl)
 
-# Insertion and skew of the flops and of each memory type, and hold beside the memories, in
-# reports/clock.rpt. It must also fail on the low limits of tests/cases, or it proves nothing.
+# Insertion and skew of the flops and of each memory type, and hold beside the memories, at
+# SS, TT and FF in each mode, in reports/clock_MODE.rpt. It must also fail on the low limits of
+# tests/cases, or it proves nothing.
+CLOCK_REPORT = DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final/psw.spef CORNERS="slow typ fast" $(LAYOUT) flow/clock_report.tcl
 clock_report: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(call run_stage,clock_report,DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final/psw.spef REPORT=$(REPORTS)/clock.rpt $(LAYOUT) flow/clock_report.tcl)
-	@grep -E '^(PASS|FAIL) ' $(LOGS)/clock_report.log
-	@if DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final/psw.spef REPORT=$(LOGS)/clock_report_fault.rpt CASE=tests/cases/clock_limits_low.tcl \
-	    $(LAYOUT) flow/clock_report.tcl > $(LOGS)/clock_report_fault.log 2>&1; then \
+	$(call run_stage,clock_report_func,MODE=func REPORT=$(REPORTS)/clock_func.rpt $(CLOCK_REPORT))
+	$(call run_stage,clock_report_shift,MODE=shift REPORT=$(REPORTS)/clock_shift.rpt $(CLOCK_REPORT))
+	@grep -h -E '^(PASS|FAIL) ' $(LOGS)/clock_report_func.log $(LOGS)/clock_report_shift.log
+	@if MODE=func REPORT=$(LOGS)/clock_report_fault.rpt CASE=tests/cases/clock_limits_low.tcl \
+	    $(CLOCK_REPORT) > $(LOGS)/clock_report_fault.log 2>&1; then \
 	  echo "clock report passed the low limits of tests/cases"; exit 1; \
 	elif ! grep '^FAIL clk_core' $(LOGS)/clock_report_fault.log; then \
 	  tail -20 $(LOGS)/clock_report_fault.log; echo "clock report did not judge the low limits of tests/cases"; exit 1; \

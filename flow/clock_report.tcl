@@ -45,11 +45,11 @@ proc arrival {pin corner} {
 # INSERTION AND SKEW
 # Insertion is read at the clock pin. Skew counts each memory at its pin arrival plus the
 # internal arrival stated for its type in the flow settings.
-emit "clk_core clock tree of [[ord::get_db_block] getName], in ps"
+emit "clk_core clock tree of [[ord::get_db_block] getName] in mode $mode, in ps"
 emit "Arrivals are midway between early and late. Effective arrival adds the memory's internal arrival.\n"
 emit [format "%-6s %-20s %6s %8s %17s %17s %6s" corner group pins internal "pin arrival" "effective arrival" skew]
 set checks {}
-foreach corner {slow fast} {
+foreach corner $corners {
   set pin_times {}
   set effective_times {}
   foreach group [concat registers $macro_types] {
@@ -89,30 +89,32 @@ foreach {ok text} $checks {
 }
 
 # HOLD BESIDE THE MEMORIES
-# Worst hold path at the fast corner into each memory type's inputs and out of its outputs.
-emit "\nHold at the fast corner between each memory type and its flops, in ps\n"
-emit [format "%-20s %-5s %7s  %s" type path slack "startpoint -> endpoint"]
+# Worst hold path at each corner into each memory type's inputs and out of its outputs.
+emit "\nHold between each memory type and its flops, in ps\n"
+emit [format "%-6s %-20s %-5s %7s  %s" corner type path slack "startpoint -> endpoint"]
 set holds {}
-foreach master $macro_types {
-  set cells [get_cells -filter "ref_name == $master" *]
-  set inputs [get_pins -of_objects $cells -filter "direction == input"]
-  foreach {direction selection} [list into [list -to $inputs] "out of" [list -from $cells]] {
-    set paths [find_timing_paths -path_delay min -scene fast {*}$selection -group_path_count 1]
-    if {[llength $paths] == 0} {
-      result 0 "hold $direction $master: no timed path"
-      continue
+foreach corner $corners {
+  foreach master $macro_types {
+    set cells [get_cells -filter "ref_name == $master" *]
+    set inputs [get_pins -of_objects $cells -filter "direction == input"]
+    foreach {direction selection} [list into [list -to $inputs] "out of" [list -from $cells]] {
+      set paths [find_timing_paths -path_delay min -scene $corner {*}$selection -group_path_count 1]
+      if {[llength $paths] == 0} {
+        result 0 "hold $direction $master at $corner: no timed path"
+        continue
+      }
+      set path [lindex [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]] 0 1]
+      set slack [get_property $path slack]
+      emit [format "%-6s %-20s %-5s %7.1f  %s -> %s" $corner $master [lindex $direction 0] $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      lappend holds [list $slack "$direction $master at $corner"]
     }
-    set path [lindex [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]] 0 1]
-    set slack [get_property $path slack]
-    emit [format "%-20s %-5s %7.1f  %s -> %s" $master [lindex $direction 0] $slack \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    lappend holds [list $slack "$direction $master"]
   }
 }
 emit ""
 foreach hold $holds {
   lassign $hold slack text
-  result [expr {$slack >= $hold_limit}] [format "hold %s at fast %.1f ps, limit %g ps" $text $slack $hold_limit]
+  result [expr {$slack >= $hold_limit}] [format "hold %s %.1f ps, limit %g ps" $text $slack $hold_limit]
 }
 
 emit "\nCLOCK REPORT: $failures failed"

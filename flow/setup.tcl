@@ -21,8 +21,12 @@ foreach macro $macro_types {
 }
 
 # CORNERS
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# The flow repairs at SS and FF. A report may ask for TT as well (CORNERS).
+set corners {slow fast}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} { set corners $::env(CORNERS) }
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get {slow SS typ TT fast FF} $corner]
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
       read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] end]
@@ -34,12 +38,16 @@ foreach {corner tag} {slow SS fast FF} {
   }
 }
 
-# Opens a saved stage with the functional constraints, on propagated clocks once the tree is built.
+# The flow runs in the functional mode. A report may read the shift mode instead (MODE).
+set mode func
+if {[info exists ::env(MODE)] && $::env(MODE) ne ""} { set mode $::env(MODE) }
+
+# Opens a saved stage with the constraints of its mode, on propagated clocks once the tree is built.
 proc open_stage {database {tree_built 0}} {
   global platform
   read_db $database
   set ::clock_tree_built $tree_built
-  read_sdc constraints/psw_func.sdc
+  read_sdc constraints/psw_$::mode.sdc
   source $platform/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M2-M7
 }
