@@ -9,7 +9,7 @@ What the ports carry and the registers are specified in the interface (Purine-PS
 Outline and pins
 ----------------
 
-The views of the flow run at commit 387281c give a die of 200.88 x 278.64 um.
+The views of flow run run11 (commit 7ec04bd) give a die of 200.88 x 278.64 um.
 Pins sit on the die edge, on M4 on the west and east edges and on M5 on the south and north edges.
 
 .. list-table::
@@ -44,6 +44,7 @@ Port timing
 Each budget below is the share of the period that the logic outside takes: the sender's share for an input, the receiver's for an output.
 Budgets are counted from the mean clock arrival at the block's registers, not from the edge at the clock pin, so the neighbours' clocks must reach their registers at the same time (section Clocks).
 Hold is checked with an external delay of 0, so data from outside must not change before that clock edge.
+Inside the block, hold is repaired with 10 ps in hand (+7.9 ps worst at FF in flow run run11), since the chip's flat timing reads hold inside a block a few ps worse than the block alone.
 
 .. list-table::
    :header-rows: 1
@@ -108,13 +109,16 @@ The timing views state the latency from the root port to the clock pins:
      - earliest pin (ps)
      - latest pin (ps)
    * - SS
-     - 210.9
-     - 303.9
+     - 241.3
+     - 349.9
+   * - TT
+     - 176.7
+     - 261.3
    * - FF
-     - 125.5
-     - 185.0
+     - 140.1
+     - 212.0
 
-These are figures of the flow run at commit 387281c, with the 5% OCV derate (early on the earliest pin, late on the latest).
+These are figures of flow run run11 (commit 7ec04bd), with the 5% OCV derate (early on the earliest pin, late on the latest).
 The earliest pins are memory clock pins, which the tree feeds early by each memory type's internal clock arrival (plan, section Clocking).
 The Liberty models carry the latency as clock tree path arcs by input slew, so the chip tree can take the pin as one sink.
 

@@ -98,3 +98,33 @@ Area is the standard-cell area with the memories, from the placer.
      - 0
      - 35,677
      - signoff3 (runs/signoff.csv)
+   * - run9
+     - d78b624 (reset fix)
+     - final
+     - +33.7
+     - 0
+     - +5.7
+     - none
+     - 0
+     - 35,768
+     - gs9 (gate-level runs only)
+   * - run10
+     - d78b624 with a hold margin of 10 ps
+     - final
+     - +26.8
+     - 0
+     - +7.9
+     - none
+     - 0
+     - 35,797
+     -
+   * - run11
+     - 7ec04bd
+     - final
+     - +26.8
+     - 0
+     - +7.9
+     - none
+     - 0
+     - 35,797
+     - signoff4
