@@ -36,13 +36,20 @@ while IFS= read -r args; do
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
   log="$build/$name.log"
   start=$(date +%s%N)
+  # poppy exits 1 on $error or a failed assertion, even where the bench goes on to BENCH PASS.
+  status=0
   # shellcheck disable=SC2086
-  timeout 900 poppy sim -f "$build/files.f" --top "$top" --seed 1 $start_args $args "+period_ns=$period" \
-    >"$log" 2>&1 || true
+  timeout 900 poppy sim -f "$build/files.f" --top "$top" --seed 1 --threads "${BENCH_THREADS:-4}" $start_args $args \
+    "+period_ns=$period" >"$log" 2>&1 || status=$?
   end=$(date +%s%N)
   ms=$(( (end - start) / 1000000 ))
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  [ "$last" = "BENCH PASS" ] || failed=$(( failed + 1 ))
+  if [ "$status" -ne 0 ]; then
+    last="$last (exit $status)"
+    failed=$(( failed + 1 ))
+  elif [ "$last" != "BENCH PASS" ]; then
+    failed=$(( failed + 1 ))
+  fi
   printf '%-28s %4d.%03d s  %s\n' "$name" $(( ms / 1000 )) $(( ms % 1000 )) "$last"
 done < "$build/runs.txt"
 [ "$failed" -eq 0 ]
