@@ -1002,6 +1002,7 @@ Tagged client blocks carry their ingress cycle, port and slot, so the testbench 
 The testbench has a watchdog of 400 us of simulated time, and a run passes only when the model saw no mismatch, every directed check held and at least one whole round was compared.
 The cases column names the rows of the design review (Design review) that a run covers.
 Each run starts with both resets low for a few cycles of their own clocks, a read of the ID register, the core released before the first access to it and a multiframe of one round.
+The design's assertions are turned off at time 0 and on again once both pins have been low together for four core and two fabric cycles. From a random start state an assertion can fail before the resets have acted (``enables_agree`` did so at time 0 from 6 of 16 starts), and from then on the assertions' own reset disable covers the reset.
 Every later reset pulse holds its pin low for the minimum of 640 ps, at a random phase of both clocks where the run says so.
 The testbench's AHB-Lite master shares ``rst_fab_n``. It drives IDLE from the assertion and drops the transfer that the reset cuts.
 
@@ -1032,7 +1033,7 @@ After every fabric reset the testbench starts two writes to OAM_SD_WINDOW whose 
      - R9, R10
      - passes
    * - ``reset_fab``
-     - A fabric reset alone in mid-traffic with every egress block checked, a read of the ID register and a write in the first fabric cycle after it ends, and a fabric reset in each of 14 cycles of a write and of a read, with no replay and no misattributed reply. Every pulse is followed by the two writes in the second and third fabric cycles.
+     - A fabric reset alone in mid-traffic with every egress block checked, a read of the ID register and a write in the first fabric cycle after it ends, and a fabric reset in each of 14 cycles of a write and of a read, with no replay and no misattributed reply. In each cycle the pulse starts at every eighth of the fabric period, 10 ps late, with the request toggle high at the pulse (for offsets 0 to 5 also low), 322 pulses in all. Every pulse is followed by the two writes in the second and third fabric cycles.
      -
      - passes
    * - ``reset_random``
@@ -1044,26 +1045,41 @@ After every fabric reset the testbench starts two writes to OAM_SD_WINDOW whose 
      - S4
      - passes
    * - ``protect``
-     - ROW_DATA and MEMBER_MAP entries of every port read back. CV and APS on an idle protection path, and their counts over 12 multiframes of 4 rounds with CV_PERIOD 1 and 3, on that path and on a second one of port 7. Forced bridges of 1-slot, 5-slot and 2-slot members and their release. MS below FS, EXER and lockout (also of a group without members), a row write to a bridged group, a bridge that shares internal slot 24, and a far-end request on a member above N. A higher request while a patch waits for its commit. The far end's bridged field selecting the protection path, and the release of both ends with the selector first. Three bridges from one fully loaded input (two shared, one that cannot be placed) and one found by the search. A core reset with a member bridged, then the same request again. Eight SF events to one group in one cycle and the failed step of that group, whose protection path has no slots. Wait-to-restore after an SF, and an SF of a client without a member entry.
+     - ROW_DATA and MEMBER_MAP entries of every port read back. CV and APS on an idle protection path, and their counts over 12 multiframes of 4 rounds with CV_PERIOD 1 and 3, on that path and on a second one of port 7. Forced bridges of 1-slot, 5-slot and 2-slot members and their release. MS below FS, EXER and lockout (also of a group without members), a row write to a bridged group, and a far-end request on a member above N. A 1-slot bridge that shares internal slot 24, and a 2-slot bridge whose second pair shares it after the first pair has claimed another slot, both with the shadow read back. A higher request while a patch waits for its commit. The far end's bridged field selecting the protection path, and the release of both ends with the selector first, in group 0 and again in group 62 over a second path. Three bridges from one fully loaded input (two shared, one that cannot be placed) and one found by the search in group 35, which then refuses a row write. A core reset with a member bridged, then the same request again. Eight SF events to one group in one cycle and the failed step of that group, whose protection path has no slots. Wait-to-restore after an SF, and an SF of a client without a member entry.
      - R1, R3, R4, R5, R8, S2, S3, S6
      - passes
 
-All nine runs pass in Verilator (22 s together) and in the simulator, so no miss is listed.
+All nine runs pass in Verilator (24 s together on a loaded machine, 20.6 s in sign-off, with 4.8 s for ``reset_fab`` and 5.5 s for ``protect``) and in the simulator, so no miss is listed.
+Runs ``reset_fab`` and ``workload`` also pass from 16 random start states in Verilator and 8 in the simulator, with no assertion failing.
+In the simulator a run fails on the simulator's own exit status as well as on its last line, since an assertion that fails there prints an error and the run goes on. A design copy with an assertion that always fails was seen to fail so.
 The group's fail bit and APS word are read one sweep, the decision and the longest step after its SF events have reached the request words, and the working paths stay without CV until then.
 
-Mutants and coverage are measured by the sign-off command, which needs every run to pass. We last measured them with all nine runs, in build/verif2/signoff2:
+Run ``reset_fab`` places its pulses by rule, not by draw.
+The two clocks return to the same phase every eight fabric cycles (25 core cycles), so the run waits for the fabric cycle whose phase to the core clock it wants, and that phase is the offset plus the eighth, modulo 8.
+Offsets 0 to 7, and again 6 to 13, therefore meet every eighth at every core phase, for a write and for a read.
+A fabric reset clears the request toggle, and only a high toggle can be replayed, so the master counts the transfers that crossed since the last clear and adds a read where the count would leave the toggle low at the pulse.
+From offset 6 on the access's own request has left, and for offsets 0 to 5 both counts are run.
+Against the RTL before the handshake fix (commit 43fad9a) the run fails from seed 1 and a zero start state, at offset 6, eighth 4 and phase 2 of a write and of a read, where the read after the pulse takes the stale reply 0.
+That fault needs a pulse that starts between a rising edge of ``clk_fab`` and the next core edge, in the one fabric cycle of eight where that core edge comes only 70 ps later.
+Random eighths had met it only in the time step of the edge itself, where the order of events decides, which is why it showed from some start states only.
 
-* mutants: 26 of 30 caught over all modules and 18 of 20 in control logic, against bars of 26 and 14,
+Mutants and coverage are measured by the sign-off command, which needs every run to pass. We last measured them with all nine runs, in build/signoff/benchfix and build/signoff/benchfix-coverage:
+
+* mutants: 27 of 30 caught over all modules and 20 of 20 in control logic, against bars of 26 and 14 (26 and 18 before the tests for the survivors below),
 * coverage: 98.8% of lines (1,940 of 1,964) and 97.5% of branches (732 of 751), against 90%.
 
 Surviving mutants:
 
 * The write clock of one ingress buffer copy inverted. With zero-delay models the write lands half a cycle later, still before any read of the row, so no test at the pins can see it.
 * The parity of a round realigned by an off-calendar strobe inverted. It changes only blocks in flight across the realignment, whose latency is not defined.
-* The software flag of event slot B inverted, and internal slot 24 always claimed in the patch search. The bridge on shared internal slot 24 does not reach the second, because a shared slot is not searched for. Neither is answered yet.
-* In control logic, the pending-select condition at the end of a step and the bridged term of the row-write busy check, each for one group. These are not answered yet.
+* The software flag of event slot B inverted. The flag is written at phase 2 of every frame and read only at phase 6, and with its output inverted its own hold path inverts it in each of the four cycles between, so every read sees the written value and no input can tell it from the design. The sign-off proof does not finish in its time on this design. A copy of the RTL with this change passes ``protect`` in the simulator.
 
 The inverted member-map write enable of port 5 survived until ``protect`` read back an entry of client 2 on every port, which it now does, so it is caught.
+Three more are caught since:
+
+* internal slot 24 always claimed in the patch search, by the 2-slot bridge whose second pair shares slot 24 after the first pair has claimed another, through the shadow read back,
+* the pending-select condition at the end of a step stuck for group 62, by the select of group 62, whose committed state then lacks the selector,
+* the bridged term of the row-write busy check lost for group 35, by the row write to bridged group 35, which must end with ERROR.
 
 The units were also checked alone before the top-level runs.
 The maps unit has its own testbench in both simulators with a model of both map copies. It covers the strobe cases (aligned, early by 5 and by 1, on slot 0 of another round, missing, stuck high), commit requests from both sources in each of the last eight cycles before the sample and in it, the hold and step cases, an engine step asked for in the sample cycle, range errors, every register, a shorter MF_LENGTH, and resets of 5 cycles with loaded maps and from a random start. A reset of 4 cycles fails it, as expected.
@@ -1087,9 +1103,11 @@ Cases not covered at the pins:
 
 Weaknesses:
 
-* The write whose address phase ends on the third ``clk_fab`` edge after ``rst_fab_n`` rises may be ignored or complete, by the phase of the clocks, so the testbench accepts both. It completed after 17 of the 30 pulses of ``reset_fab`` in Verilator and 18 in the simulator, because the core copy of the fabric reset was released before the first ``clk_fab`` edge.
+* The write whose address phase ends on the third ``clk_fab`` edge after ``rst_fab_n`` rises may be ignored or complete, by the phase of the clocks, so the testbench accepts both. It completed after 162 of the 322 pulses of ``reset_fab`` in both simulators, where the core copy of the fabric pin was released before the first ``clk_fab`` edge.
 
 * On a protection path the model accepts the idle block, a CV block of the group or any APS block in place of an idle block, without the exact multiframe phase of each. The ``protect`` run checks that APS blocks come and what they say once a group has settled.
 * The exact multiframe of a commit near its cutoff is not predicted. The model allows both and checks that every round matches one map.
 * The testbench predicts the engine's choice of internal slots from the search order in section Bridge patch and reads back the shadow after a bridge, so a different valid choice would be reported.
+* Run ``reset_fab`` starts its pulses on a grid of eighths of the fabric period at eight core phases. A hazard window narrower than that grid elsewhere in the cycle would be missed, as the one of the fixed fault was by random eighths.
+* The count that sets the request toggle in ``reset_fab`` holds only while every access of the run to the core ends OKAY, and it takes the request of an access to have left by its fourth fabric cycle. A slower slave would leave offsets 6 to 13 with the toggle low.
 * The latency of blocks in flight across a realigned calendar is not checked, because it is not defined.

@@ -114,6 +114,39 @@ module psw_tb;
     $finish;
   endtask
 
+  // ASSERTION WINDOW
+  // The design's assertions are off from time 0 until both reset pins have
+  // been low together for four core and two fabric cycles, because a random
+  // start state can break them before the resets have acted. From then on
+  // each assertion's own reset disable takes over.
+  localparam int ASSERT_CORE_EDGES = 4;
+  localparam int ASSERT_FAB_EDGES = 2;
+
+  initial begin
+    int core_edges;
+    int fab_edges;
+    $assertoff;
+    core_edges = 0;
+    fab_edges = 0;
+    fork
+      while (core_edges < ASSERT_CORE_EDGES || fab_edges < ASSERT_FAB_EDGES) begin
+        @(posedge clk_core);
+        if (rst_core_n === 1'b0 && rst_fab_n === 1'b0)
+          core_edges++;
+        else
+          core_edges = 0;
+      end
+      while (core_edges < ASSERT_CORE_EDGES || fab_edges < ASSERT_FAB_EDGES) begin
+        @(posedge clk_fab);
+        if (rst_core_n === 1'b0 && rst_fab_n === 1'b0)
+          fab_edges++;
+        else
+          fab_edges = 0;
+      end
+    join
+    $asserton;
+  end
+
   // WATCHDOG
 
   initial begin

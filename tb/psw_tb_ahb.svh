@@ -8,6 +8,7 @@
   longint ahb_start_cycle;
   longint ahb_done_cycle;
   int fab_resets;  // rst_fab_n assertions so far
+  int fab_crossings;  // OKAY transfers to the core since the request toggle was cleared
   logic [2:0] ahb_size;
 
   function automatic void ahb_idle();
@@ -25,6 +26,7 @@
   function automatic void fab_reset_assert();
     rst_fab_n = 1'b0;
     fab_resets++;
+    fab_crossings = 0;
     ahb_idle();
   endfunction
 
@@ -115,6 +117,7 @@
     logic [15:0] address;
     logic [31:0] wdata;
     int resets;
+    bit counted;
   } ahb_request_t;
 
   ahb_request_t ahb_requests [$];
@@ -138,6 +141,10 @@
         error = 1'b1;
       end else begin
         ahb_transfer(request.write, request.address, request.wdata, request.resets, data, error);
+        // An ERROR may or may not have crossed, so a run that relies on the
+        // count makes none
+        if (request.counted && !error && request.resets == fab_resets && request.address[15:8] != 8'h00)
+          fab_crossings++;
       end
       ahb_result_data[ahb_completed + 1] = data;
       ahb_result_error[ahb_completed + 1] = error;
@@ -146,12 +153,14 @@
   end
 
   // Queues a transfer without waiting, so several run back to back
-  function automatic int ahb_post(input bit write, input logic [15:0] address, input logic [31:0] wdata);
+  function automatic int ahb_post(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                  input bit counted = 1);
     ahb_request_t request;
     request.write = write;
     request.address = address;
     request.wdata = wdata;
     request.resets = fab_resets;
+    request.counted = counted;
     ahb_requests.push_back(request);
     ahb_issued++;
     return ahb_issued;

@@ -33,6 +33,7 @@
     traffic_on = 1;
     rst_core_n = 1'b0;
     rst_fab_n = 1'b0;
+    fab_crossings = 0;
     model.core_reset_asserted();
     core_cycles(CORE_RESET_MIN + 2);
     repeat (FAB_RESET_MIN)
@@ -232,6 +233,7 @@
   // What a core reset clears, as the bench keeps it
   function automatic void core_reset_bench();
     model.core_reset_asserted();
+    fab_crossings = 0;
     shadow.clear();
     for (int p = 0; p < PORTS; p++)
       for (int s = 0; s < CAL_SLOTS; s++)
@@ -367,6 +369,9 @@
   // FABRIC RESET END
   int ignored_ticket;
   logic [31:0] ignored_previous;
+  logic [31:0] ignored_value;  // as read back after the last pulse
+  int ignored_checked;
+  int ignored_landed;
 
   // Waits from the release of rst_fab_n to the third rising edge of clk_fab,
   // so a transfer queued next starts in the first cycle after it. Two writes
@@ -375,8 +380,8 @@
   task automatic fab_reset_end(logic [31:0] previous);
     @(posedge clk_fab);
     ignored_previous = previous & IGNORED_MASK;
-    ignored_ticket = ahb_post(1'b1, IGNORED_REG, ignored_previous ^ 32'h1);
-    void'(ahb_post(1'b1, IGNORED_REG, ignored_previous ^ 32'h2));
+    ignored_ticket = ahb_post(1'b1, IGNORED_REG, ignored_previous ^ 32'h1, 0);
+    void'(ahb_post(1'b1, IGNORED_REG, ignored_previous ^ 32'h2, 0));
     repeat (FAB_RESET_END_EDGES - 1)
       @(posedge clk_fab);
   endtask
@@ -392,10 +397,17 @@
     end
     wait_core_ready();
     read_ok(IGNORED_REG, data);
+    ignored_value = data & IGNORED_MASK;
+    ignored_checked++;
+    if ((data & IGNORED_MASK) === (ignored_previous ^ 32'h2)) begin
+      ignored_landed++;
+      fab_crossings++;
+    end
     if ((data & IGNORED_MASK) !== ignored_previous && (data & IGNORED_MASK) !== (ignored_previous ^ 32'h2)) begin
       fail($sformatf("%s: writes in fabric cycles 2 and 3 after rst_fab_n rose leave %h, want %h or %h", what, data,
                      ignored_previous, ignored_previous ^ 32'h2));
       write_ok(IGNORED_REG, ignored_previous);
+      ignored_value = ignored_previous;
     end
   endtask
 
@@ -439,13 +451,39 @@
     rounds(2);
   endtask
 
-  // A fabric reset alone leaves traffic and maps running
-  task automatic fab_reset_during_access(bit write, int offset);
+  // Index of the fabric cycle among the eight after which both clocks
+  // return to the same phase (25 core cycles)
+  localparam int PHASE_CYCLES = 8;
+
+  function automatic int fab_cycle_phase();
+    return int'($floor(($realtime - fab_phase) / fab_period + 0.25)) % PHASE_CYCLES;
+  endfunction
+
+  logic [31:0] probe_value;  // PROBE_REG as last read
+
+  // A fabric reset alone leaves traffic and maps running. The pulse starts
+  // at an eighth of the fabric cycle, offset fabric cycles into the access,
+  // in a fabric cycle of the given phase to the core clock. The access
+  // follows an odd or an even number of crossings since the last reset, so
+  // the request toggle is high before its own request or after it. Only a
+  // high toggle can be replayed, because a reset clears it.
+  task automatic fab_reset_during_access(bit write, int offset, int eighth, int phase, bit odd_before);
     bit error;
-    logic [31:0] data, previous, value, ignored;
-    read_ok(IGNORED_REG, ignored);
-    read_ok(PROBE_REG, previous);
-    value = (previous + 1) & PROBE_MASK;
+    logic [31:0] data, value, ignored;
+    string where;
+    where = $sformatf("fabric reset at offset %0d, eighth %0d, phase %0d of a", offset, eighth, phase);
+    if (write)
+      where = {where, " write"};
+    else
+      where = {where, " read"};
+    if (odd_before)
+      where = {where, " after odd crossings"};
+    ignored = ignored_value;
+    value = probe_value ^ 32'h1;
+    if (fab_crossings % 2 != int'(odd_before))
+      read_expect(PROBE_REG, probe_value, PROBE_MASK);
+    while ((fab_cycle_phase() + offset) % PHASE_CYCLES != phase)
+      @(negedge clk_fab);
     fork
       begin
         if (write)
@@ -456,7 +494,9 @@
       begin
         repeat (offset)
           @(negedge clk_fab);
-        #(fab_period * real'($urandom_range(7)) / 8.0);
+        // 10 ps late, so that the pulse at the rising edge falls just after
+        // it and not into its time step, where the order of events decides
+        #(fab_period * real'(eighth) / 8.0 + 0.01);
         fab_reset_assert();
         #(RESET_PIN_NS);
         rst_fab_n = 1'b1;
@@ -464,22 +504,24 @@
       end
     join
 
-    // the interrupted write lands at most once, and never after a later one
+    // no stale reply, and the interrupted write lands at most once
     ahb_read(PROBE_REG, data, error);
     if (error)
-      fail($sformatf("fabric reset at offset %0d: read in the first cycle after it ended with ERROR", offset));
-    else if ((data & PROBE_MASK) !== (previous & PROBE_MASK) && (data & PROBE_MASK) !== value)
-      fail($sformatf("fabric reset at offset %0d: register reads %h, want %h or %h", offset, data, previous, value));
-    check_ignored_writes($sformatf("fabric reset at offset %0d", offset));
-    wait_core_ready();
-    write_ok(PROBE_REG, 32'h2);
+      fail($sformatf("%s: read in the first cycle after it ended with ERROR", where));
+    else if ((data & PROBE_MASK) !== probe_value && (!write || (data & PROBE_MASK) !== value))
+      fail($sformatf("%s: register reads %h, want %h", where, data, write ? value : probe_value));
+    else
+      probe_value = data & PROBE_MASK;
+    check_ignored_writes(where);
     repeat (20)
       @(negedge clk_fab);
-    read_expect(PROBE_REG, 32'h2, PROBE_MASK);
+    read_expect(PROBE_REG, probe_value, PROBE_MASK);
   endtask
 
   task automatic test_reset_fab();
     bring_up();
+    ignored_checked = 0;
+    ignored_landed = 0;
     full_traffic("before fabric reset");
 
     // alone in mid-traffic, at its minimum length; the map keeps running
@@ -492,10 +534,21 @@
     rounds(2);
     first_access_after_fab_release();
 
-    for (int offset = 0; offset < 14; offset++) begin
-      fab_reset_during_access(1'b1, offset);
-      fab_reset_during_access(1'b0, offset);
-    end
+    // Every eighth of the fabric cycle in each cycle of a write and of a
+    // read. The phase to the core clock steps with the offset, so offsets
+    // 0 to 7 and 6 to 13 each meet every eighth at every phase. The request
+    // has left by the fourth cycle, so from offset 6 on only an even count
+    // before the access leaves the toggle high at the pulse.
+    read_ok(PROBE_REG, probe_value);
+    probe_value &= PROBE_MASK;
+    for (int offset = 0; offset < 14; offset++)
+      for (int eighth = 0; eighth < 8; eighth++)
+        for (int odd = 0; odd < (offset < 6 ? 2 : 1); odd++) begin
+          fab_reset_during_access(1'b1, offset, eighth, (offset + eighth) % PHASE_CYCLES, odd[0]);
+          fab_reset_during_access(1'b0, offset, eighth, (offset + eighth) % PHASE_CYCLES, odd[0]);
+        end
+    $display("BENCH reset_fab: the write in the third fabric cycle landed after %0d of %0d pulses", ignored_landed,
+             ignored_checked);
 
     // a commit still works after the fabric resets
     full_traffic("after fabric resets");
@@ -1106,7 +1159,9 @@
     shared_slot_24();
 
     pending_replaced();
-    far_end_select();
+    far_end_select(0);
+
+    select_group_62();
     far_end_invalid();
     row_writes_in_flight();
     concurrent_bridges();
@@ -1346,13 +1401,9 @@
     expect_group(20, 16'h0000, 1'b0, "group 20 released");
   endtask
 
-  // A bridge that shares internal slot 24. Member 1's working path moves
-  // there first, and whatever used slot 24 moves to the highest free one.
-  task automatic shared_slot_24();
-    psw_maps original, maps;
+  // Whatever uses internal slot 24 moves to the highest free one
+  function automatic void vacate_slot_24(psw_maps maps);
     int p, s, t, k, moved;
-    original = shadow.clone();
-    maps = shadow.clone();
     for (int q = 0; q < PORTS; q++)
       if (maps.sp_valid[q][24]) begin
         p = maps.sp_sel[q][24];
@@ -1365,6 +1416,17 @@
             moved = k;
         maps.connect(p, s, q, t, moved);
       end
+  endfunction
+
+  // Bridges that share internal slot 24. Member 1's working path moves there
+  // first, then the working path of member 2's second slot, so that its
+  // second pair takes slot 24 after the first pair has claimed its own.
+  task automatic shared_slot_24();
+    psw_maps original, maps;
+    int k;
+    original = shadow.clone();
+    maps = shadow.clone();
+    vacate_slot_24(maps);
     k = maps.carrier(1, 3);
     maps.disconnect(1, k);
     maps.connect(0, 3, 1, 3, 24);
@@ -1373,7 +1435,21 @@
     forced_bridge(0, 1, 0, "member 1 bridged on shared internal slot 24");
     if (groups[0].bridge_k.size() != 1 || groups[0].bridge_k[0] != 24)
       fail($sformatf("bench: bridge planned on internal slots %p, want 24", groups[0].bridge_k));
+    check_shadow_ports(2, 0);
     forced_bridge(0, 0, 1, "bridge on internal slot 24 released");
+
+    maps = original.clone();
+    vacate_slot_24(maps);
+    k = maps.carrier(1, 6);
+    maps.disconnect(1, k);
+    maps.connect(0, 6, 1, 6, 24);
+    program_maps(maps, "second slot of member 2 on internal slot 24");
+    wait_commit_effect();
+    forced_bridge(0, 2, 0, "member 2 bridged, second pair on shared internal slot 24");
+    if (groups[0].bridge_k.size() != 2 || groups[0].bridge_k[1] != 24 || groups[0].bridge_k[0] == 24)
+      fail($sformatf("bench: bridge planned on internal slots %p, want the second on 24", groups[0].bridge_k));
+    check_shadow_ports(2, 0);
+    forced_bridge(0, 0, 2, "bridge of member 2 released");
     program_maps(original, "working paths restored");
     wait_commit_effect();
   endtask
@@ -1403,35 +1479,53 @@
 
   // S3: the far end reports member 1 bridged, so the local output of member 1
   // takes the protection path; both ends release, the selector goes first
-  task automatic far_end_select();
+  task automatic far_end_select(int g);
     logic [31:0] state;
+    int pp, pc;
+    pp = groups[g].prot_port;
+    pc = groups[g].prot_client;
     for (int s = 0; s < CAL_SLOTS; s++)
-      if (s % 4 == 1) begin
-        oam_client[2][s] = 0;
-        traffic_mode[2][s] = MODE_OAM;
+      if (client_table[pp][s] == pc) begin
+        oam_client[pp][s] = pc;
+        traffic_mode[pp][s] = MODE_OAM;
       end
-    oam_reset_client(2, 0);
+    oam_reset_client(pp, pc);
     bip_every = 0;
 
-    forced_bridge(0, 1, 0, "member 1 bridged for the far end");
-    far_end_aps(0, REQUEST_FS, 1, 1);
-    expect_select(0, 1, 1, "member 1 selected from the protection path");
+    forced_bridge(g, 1, 0, "member 1 bridged for the far end");
+    far_end_aps(g, REQUEST_FS, 1, 1);
+    expect_select(g, 1, 1, "member 1 selected from the protection path");
     wait_switch_seen();
     rounds(2 * mf_rounds + 2);
-    read_ok(group_state_address(0), state);
+    read_ok(group_state_address(g), state);
     if (state[16] !== 1'b1 || state[11:8] !== 4'd1)
-      fail($sformatf("S3: group 0 state %h, want member 1 bridged and selected", state));
+      fail($sformatf("S3: group %0d state %h, want member 1 bridged and selected", g, state));
 
-    far_end_aps(0, 0, 0, 0);
-    request_command(0, 0, COMMAND_NONE);
-    expect_select(0, 1, 0, "selector released");
-    expect_bridge(0, 0, "bridge released after the selector");
+    far_end_aps(g, 0, 0, 0);
+    request_command(g, 0, COMMAND_NONE);
+    expect_select(g, 1, 0, "selector released");
+    expect_bridge(g, 0, "bridge released after the selector");
     wait_switch_seen();
     rounds(2 * mf_rounds + 2);
-    expect_group(0, 16'h0000, 1'b0, "both ends released");
+    expect_group(g, 16'h0000, 1'b0, "both ends released");
     for (int s = 0; s < CAL_SLOTS; s++)
-      if (s % 4 == 1)
-        traffic_mode[2][s] = MODE_TAGGED;
+      if (client_table[pp][s] == pc)
+        traffic_mode[pp][s] = MODE_TAGGED;
+  endtask
+
+  // Group 62, whose flops sit in the last eighth of the groups, protects
+  // member 1 of group 0 over a second path on port 2 (client 1 in slot 2).
+  // Group 0 keeps its own path, whose slots carry its OAM blocks meanwhile.
+  task automatic select_group_62();
+    groups[62] = groups[0];
+    groups[62].count = 1;
+    groups[62].prot_client = 1;
+    groups[62].prot_slots = '{2};
+    groups[62].bridge_k = {};
+    set_client(2, 2, 1);
+    group_write(62);
+    far_end_select(62);
+    write_ok(member_map_address(1, 1), 32'h1_0000);
   endtask
 
   // R8: row writes to groups 8 to 63 while the sweep runs, so some land in
@@ -1471,14 +1565,14 @@
 
   // R1: three bridges from one fully loaded input, two shared and one that
   // cannot be placed, and one bridge found by the search on another input
-  function automatic void small_group(int g, int local_port, int local_client, int prot_slot);
+  function automatic void small_group(int g, int local_port, int local_client, int prot_slot, int prot_client = -1);
     groups[g].count = 1;
     groups[g].local_port = '{local_port, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     groups[g].local_client = '{local_client, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     groups[g].working_port = '{local_port, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     groups[g].working_client = '{local_client, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     groups[g].prot_port = 7;
-    groups[g].prot_client = g;
+    groups[g].prot_client = (prot_client < 0) ? g : prot_client;
     groups[g].prot_slots = '{prot_slot};
     groups[g].bridge_k = {};
   endfunction
@@ -1507,16 +1601,21 @@
     set_client(5, 9, 12);
     small_group(1, 4, 10, 0);
     small_group(2, 4, 11, 1);
-    small_group(3, 5, 12, 2);
+    small_group(35, 5, 12, 2, 3);
     small_group(4, 4, 13, 4);
-    for (int g = 1; g <= 4; g++)
-      group_write(g);
+    group_write(1);
+    group_write(2);
+    group_write(35);
+    group_write(4);
     write_ok(REG_IRQ_STATUS, 32'hf);
     write_ok(REG_IRQ_MASK, 32'hb);
 
     forced_bridge(2, 1, 0, "shared slot, first bridge from input 4");
     forced_bridge(4, 1, 0, "shared slot, second bridge from input 4");
-    forced_bridge(3, 1, 0, "searched slot on input 5");
+    forced_bridge(35, 1, 0, "searched slot on input 5");
+
+    // a row write to a bridged group ends with ERROR
+    write_error(ROW_COMMAND, 32'h100 | 32'd35);
 
     // the third bridge from input 4 finds no slot: nothing changes
     request_command(1, 0, COMMAND_FS);
