@@ -666,7 +666,7 @@ Unlisted addresses in 0xA000 to 0xBFFF end with ERROR.
      - 23:0
      - 0
      - RO
-     - group g: 15:0 APS word sent, 16 selected, 17 pending, 21:18 pending bridge, 22 pending selector, 23 fail
+     - group g: 15:0 APS word sent, 16 selected, 17 pending, 21:18 pending bridge, 22 pending selector, 23 fail. Bits 22:18 are meaningful only while bit 17 is 1, and keep their last values after the patch is committed
    * - 0xA400 + 16 g + 4 w
      - REQUEST_WORD
      - 31:0
