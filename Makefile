@@ -250,6 +250,8 @@ $(VIEWS)/psw_%.lib: $(BUILD)/final/psw.def $(BUILD)/views_func.sdc flow/views.tc
 # Once the rebuild has passed, every part runs whatever the others give, and the summary lists
 # each. Only a verdict of SIGNOFF PASS passes, since OPEN and PARTIAL leave checks failed or not run.
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run, to be committed.
+SIGNOFF_FLAGS ?=
 signoff:
 	@$(MAKE) --no-print-directory final
 	@status=0; summary=""; \
@@ -263,7 +265,7 @@ full_signoff:
 	@echo "== signoff"
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); status=0; \
-	  signoff run signoff/psw.toml -j $(SIGNOFF_JOBS) -D out=$(BUILD) --out build/signoff/psw > $(LOGS)/signoff.log 2>&1 || status=$$?; \
+	  signoff run signoff/psw.toml -j $(SIGNOFF_JOBS) -D out=$(BUILD) --out build/signoff/psw $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 || status=$$?; \
 	  verdict=$$(tail -n 1 $(LOGS)/signoff.log); \
 	  echo "signoff $$(( $$(date +%s) - start )) s, exit $$status, $$verdict" | tee $(LOGS)/signoff.time; \
 	  case "$$status $$verdict" in \
