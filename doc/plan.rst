@@ -965,7 +965,7 @@ Two gate-level runs of the final netlist in the simulator cover what sign-off do
 * ``make scan_flush`` traces every chain in the netlist from ``scan_out[i]`` back to ``scan_in[i]`` through scan flops, buffers and inverters, and fails if a scan flop is on no chain or on two. The scan flop has only an inverting output, so the trace also gives each chain's inversion. With ``scan_en`` high, both reset pins high and both clocks at 10 ns, every chain takes its own pseudo-random stream for the longest chain's length plus 256 cycles. Each ``scan_out`` must give exactly its stream, delayed by the chain's length and inverted where the chain inverts, with no unknown bit. In the faulty copy one flop has its scan enable tied low, so its chain still traces but breaks in shift.
 * ``make four_state_reset`` holds ``scan_en`` low, sends idle blocks on every ingress port and the strobe once a multiframe, and leaves the AHB-Lite bus idle. Both pins are low for 16 core cycles and are released 10 ns apart, once in each order. ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq`` and the sync headers of every egress port must be known from the third ``clk_fab`` edge after ``rst_fab_n`` rises and from the ninth ``clk_core`` edge after ``rst_core_n`` rises, until 640 core cycles after the later release, which covers the clears of the OAM and engine memories. The run also reports whether all of ``egr_block`` and ``ahb_hrdata`` are known and whether the egress sends idle blocks. In the faulty copy the slave's ``state[0]`` flop loses its reset. The slave's output flops are not used for this, because the idle state writes them in every cycle and a lost reset there cannot be seen at the pins.
 
-.. list-table:: Gate-level runs on the final netlist of flow run run9
+.. list-table:: Gate-level runs on the final netlist of flow run run12 (make signoff, commit 44b849d)
    :header-rows: 1
    :widths: 20 50 30
 

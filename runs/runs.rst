@@ -119,7 +119,7 @@ Area is the standard-cell area with the memories, from the placer.
      - 35,797
      -
    * - run11
-     - 7ec04bd
+     - 7ec04bd (the same layout as run10)
      - final
      - +26.8
      - 0
@@ -128,3 +128,13 @@ Area is the standard-cell area with the memories, from the placer.
      - 0
      - 35,797
      - signoff4
+   * - run12
+     - 44b849d
+     - final
+     - +26.8
+     - 0
+     - +7.9
+     - none
+     - 0
+     - 35,797
+     - signoff5 (runs/signoff.csv)
