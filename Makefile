@@ -157,9 +157,19 @@ ci:
 
 # Targets that sign-off does not measure: SLVT share of the netlist, utilization, hold-buffer
 # area, and clock insertion and skew with the memories' internal arrivals.
+# Each must also fail on the low limits of tests/cases, or it proves nothing.
 measure: $(BUILD)/final/psw.def
 	python3 flow/vt_share.py $(BUILD)/synth/psw.v
 	$(call run_stage,measure,DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final/psw.spef $(LAYOUT) flow/measure.tcl)
+	@grep -E '^(PASS|FAIL) ' $(LOGS)/measure.log
+	@if python3 flow/vt_share.py $(BUILD)/synth/psw.v 1.0; then \
+	  echo "SLVT share passed the limit of 1%"; exit 1; else echo "SLVT share failed the limit of 1%, as it must"; fi
+	@if DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final/psw.spef CASE=tests/cases/measure_limits_low.tcl \
+	    $(LAYOUT) flow/measure.tcl > $(LOGS)/measure_fault.log 2>&1; then \
+	  echo "measure passed the low limits of tests/cases"; exit 1; \
+	elif [ "$$(grep -c '^FAIL ' $(LOGS)/measure_fault.log)" -ne 6 ]; then \
+	  tail -20 $(LOGS)/measure_fault.log; echo "measure did not judge all six low limits of tests/cases"; exit 1; \
+	else echo "measure failed the low limits, as it must"; fi
 
 # Insertion and skew of the flops and of each memory type, and hold beside the memories, at
 # SS, TT and FF in each mode, in reports/clock_MODE.rpt. It must also fail on the low limits of

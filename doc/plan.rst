@@ -913,6 +913,7 @@ Timing budgets:
 LVT is the base flavour for flops and the clock tree. SLVT is kept to 25% of cells, and RVT and HB cells serve hold.
 Hold buffers must stay under 7% of the cell area. Hold into the macros at the fast corner, where the macro input pins each need about 50 ps, is where we expect most of them.
 Our own scripts measure utilization, insertion delay, skew with the macro arrivals, SLVT share and hold-buffer area, since sign-off does not.
+Each is also run against far lower limits in tests/cases (the floorplan check for utilization and aspect, ``make measure`` and ``make clock_report`` for the rest), and its target fails unless that run fails.
 
 Power
 -----

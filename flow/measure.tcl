@@ -8,6 +8,14 @@ proc result {ok text} {
   puts "[expr {$ok ? {PASS} : {FAIL}}] $text"
   if {!$ok} { incr failures }
 }
+
+# LIMITS
+set slvt_limit 25.0
+set hold_buffer_limit 7.0
+set insertion_limit 380.0
+set skew_limit 60.0
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} { source $::env(CASE) }
+
 proc um2 {master} {
   set dbu [[ord::get_db_block] getDefUnits]
   expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
@@ -38,9 +46,9 @@ puts [format "UTILIZATION %.1f%% (cells %.0f um2, memories %.0f um2, core %.0f u
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 set cells [tcl::mathop::+ {*}[dict values $flavours]]
 set slvt [expr {100.0 * [dict get $flavours SL] / $cells}]
-result [expr {$slvt <= 25.0}] [format "SLVT %.1f%% of %d cells, limit 25%%" $slvt $cells]
+result [expr {$slvt <= $slvt_limit}] [format "SLVT %.1f%% of %d cells, limit %g%%" $slvt $cells $slvt_limit]
 set hold [expr {100.0 * $hold_area / $cell_area}]
-result [expr {$hold < 7.0}] [format "hold buffers %.1f%% of cell area, limit 7%%" $hold]
+result [expr {$hold < $hold_buffer_limit}] [format "hold buffers %.1f%% of cell area, limit %g%%" $hold $hold_buffer_limit]
 
 # CLOCK
 # Arrivals midway between early and late. A memory's pin counts with its internal arrival added.
@@ -75,8 +83,8 @@ foreach corner {slow fast} {
   }
   set insertion [tcl::mathfunc::max {*}$all]
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
-  result [expr {$insertion <= 380.0}] [format "clk_core insertion at %s %.1f ps, limit 380 ps" $corner $insertion]
-  result [expr {$skew <= 60.0}] [format "clk_core skew at %s %.1f ps with memory arrivals, limit 60 ps" $corner $skew]
+  result [expr {$insertion <= $insertion_limit}] [format "clk_core insertion at %s %.1f ps, limit %g ps" $corner $insertion $insertion_limit]
+  result [expr {$skew <= $skew_limit}] [format "clk_core skew at %s %.1f ps with memory arrivals, limit %g ps" $corner $skew $skew_limit]
 }
 
 puts "MEASURE: $failures failed"

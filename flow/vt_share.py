@@ -2,7 +2,7 @@ import re
 import sys
 from collections import Counter
 
-LIMIT = 25.0
+LIMIT = float(sys.argv[2]) if len(sys.argv) > 2 else 25.0
 
 flavours = Counter()
 cell = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(L|R|SL))\s")
