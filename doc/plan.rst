@@ -1188,6 +1188,101 @@ Four of the engine's enables are wider than the load condition of their entries 
 They open their gates in a few more cycles, and the entry conditions behind the gates keep the function.
 A few quiet tables have no enable and load every cycle (path OAM's ``previous_aps``, ``previous_errors``, ``c2_rx``, ``c2_limit``, and the egress stage registers ``aps_a9``, ``oam_field_a10``, ``group_a8`` and ``group_a9``). They stay on the free clock, since an enable would change what they hold.
 
+Spare cells
+-----------
+
+Release 1.2 puts spare cells into the base layers, so that a functional fix found after they are committed can be made in metal alone.
+The cells sit in islands on a regular grid and are placed and fixed after the memories and taps, before global placement.
+Each island holds one set, in two rows, with a tie cell for each row that holds that row's inputs.
+
+.. list-table:: One island
+   :header-rows: 1
+   :widths: 20 10 12 58
+
+   * - cell
+     - count
+     - flavour
+     - reason
+   * - ``NAND2x2``
+     - 2
+     - LVT or SLVT
+     - the AND and OR terms of a control condition, with x2 drive so that a fix 10 um away does not need a second stage
+   * - ``NOR2x2``
+     - 2
+     - LVT or SLVT
+     - the same for terms of the other polarity
+   * - ``INVx2``
+     - 2
+     - LVT or SLVT
+     - polarity, and the inverted output of the scan flop
+   * - ``BUFx4``
+     - 1
+     - LVT or SLVT
+     - a fix that drives a long net or several loads, and hold padding
+   * - ``HB4xp67``
+     - 1
+     - LVT or SLVT
+     - hold padding of a fix whose new path is short, the kit's longest delay cell
+   * - ``AOI22x1``
+     - 1
+     - LVT or SLVT
+     - a select or two product terms in one stage (the kit has no 2-input multiplexer)
+   * - ``OAI22x1``
+     - 1
+     - LVT or SLVT
+     - two sum terms in one stage
+   * - ``XOR2x2``
+     - 1
+     - LVT or SLVT
+     - a compare or a parity bit
+   * - ``SDFHx1``
+     - 1
+     - LVT
+     - an added register stage, the scan flop that the design uses, LVT like every flop
+   * - ``TIELOx1``
+     - 2
+     - LVT
+     - one for each row. One tie for all 29 inputs would load it with about 30 fF, over the 23 fF limit
+
+The gates of an island are SLVT where the engine has more cells within 10 um of it than any other unit, since the engine's critical paths are the ones that use SLVT. The choice is made after the first global placement, by the same unit patterns as the unit map.
+A set is 14 cells and 1.81 um2.
+
+Every spare input is tied through its row's tie cell, never to a rail, so that a fix cuts and adds metal only. Gate outputs are left open.
+The spare flop is a sink of the running clock from the start: its clock pin is on ``clk_core`` in the netlist, so the tree builder hangs it on a leaf that no gate drives and balances it like any flop. Its scan enable is on ``scan_en`` and the stitch puts it into a chain by location, so only its data input is tied.
+An island with 8 or more cells of the AHB-Lite slave within 10 um takes a ``clk_fab`` flop instead, on that domain's chain.
+The spare gates, tie cells and tie nets are don't-touch from the floorplan on, so repair, the tree stage and the ECO stage leave them alone. The flops are don't-touch too, except while the tree builder rewires the sinks' clock pins.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+A fix term 20 um away on x1 cells costs about 60 ps at SS, more than most control paths have, so the reach of the spares is set by unit.
+We measure reach as the distance in x plus y from a cell to the nearest island, since that is the length of the fix's wire.
+
+.. list-table:: Reach by unit
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - units
+     - reach
+     - reason
+   * - engine, path OAM, configuration, maps (the commit logic sits in every map table)
+     - 10 um
+     - control paths with the least slack
+   * - ingress, crossbar, egress, clock tree and the rest, and the sites that only fill uses
+     - 20 um
+     - datapath, where a fix is rare and its paths have slack
+
+The control units cover most of the core, so one grid serves all of it at the shorter reach.
+Islands stand every 19.44 um along a grid row, with rows 9.72 um apart and each row shifted by half a pitch, which puts every open site within 9.5 um of an island.
+A grid place inside a memory is dropped. Where the core's edges and the memories leave sites farther than 9.5 um, chiefly the channels between a pair's pin edges, further islands go at the worst place, one at a time.
+Islands keep off the memories' pin-access strips (3.27 um from a pin edge) and the trunk of the clock tree, a column 6 um wide from the clock pin to mid-height.
+Each island is named by its grid place (``spare_r07_c12``), and each added island by the free grid place nearest it.
+
+This gives 321 islands (267 on the grid and 54 added) and 4,494 cells, 580 um2 or 1.1 points of the core's utilization, which stays within the floorplan check's 62 +- 2%.
+The running flops cost about 2.3 uW each, about 0.7 mW in all.
+
+``make check_spares`` reads the final layout against the list that placement writes. It counts the spares by kind and place and fails on a missing, moved, resized or swapped spare, a spare input off its tie net, a gate output connected, a spare flop that is not clocked from a free-running leaf or not on a chain, and a reach over its bar. It also fails on the faults that tests/cases plants, each under its own item.
+
 Test
 ----
 
