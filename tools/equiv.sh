@@ -16,8 +16,8 @@ threads=${THREADS:-4}
 # runs in a real folder with its inputs one folder below.
 mkdir -p "$work"
 work=$(realpath "$work")
-rm -rf "$work/in" "$work/rtl" "$work/layout" "$work/report.json" "$work/eqcheck.log"
-mkdir -p "$work/in" "$work/rtl/in" "$work/layout/in"
+rm -rf "$work/in" "$work/rtl" "$work/layout" "$work/settled" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in" "$work/rtl/in" "$work/layout/in" "$work/settled/in"
 
 # LIBRARIES
 libraries=""
@@ -54,6 +54,7 @@ strip_netlist() {
 strip_netlist "$synthesized" "$work/rtl/in/psw.v"
 cp "$work/rtl/in/psw.v" "$work/layout/in/golden.v"
 strip_netlist "$netlist" "$work/layout/in/psw.v"
+ln "$work/layout/in/golden.v" "$work/layout/in/psw.v" "$work/settled/in/"
 cp -al "$stages" "$work/rtl/in/stages" 2>/dev/null || cp -a "$stages" "$work/rtl/in/stages"
 
 # JOBS
@@ -94,16 +95,64 @@ cp -al "$stages" "$work/rtl/in/stages" 2>/dev/null || cp -a "$stages" "$work/rtl
   echo "log_file: 'eqcheck.log'"
 } > "$work/layout/job.yaml"
 
+# In mode strict eqcheck gives exit 1 only after its diagnosis pairs the registers again, and on
+# the final netlist that pairing leaves registers without partner, so a real fault ends as 2.
+# When the second job ends so, the same netlists go to a search in mode settled, whose trace of
+# a difference refutes them. Its pass proves nothing here, because settled pairs no registers.
+{
+  echo "input_paths: ['in/golden.v', 'in/psw.v']"
+  echo "verilog_design1_top: 'psw'"
+  echo "verilog_design2_top: 'psw'"
+  echo "liberty_files: [$library_list]"
+  echo "mode: settled"
+  echo "clock: ['clk_core', 'clk_fab']"
+  echo "control_rule: off"
+  echo "constants: {scan_en: 0}"
+  echo "threads: $threads"
+  echo "budget_wall_s: 600"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+} > "$work/settled/job.yaml"
+
 # CHECKS
 # Only exit 0 is a proof. A difference gives 1, and a real fault can also end as 2 (no answer).
-for step in rtl layout; do
-  cd "$work/$step"
+check() {
+  cd "$work/$1"
   start=$(date +%s)
   status=0
   eqcheck --config job.yaml > run.log 2>&1 || status=$?
   tail -n 3 run.log
-  echo "equivalence, $step: exit $status after $(( $(date +%s) - start )) s, log $work/$step/run.log"
-  if [ "$status" -ne 0 ]; then
-    exit "$status"
+  echo "equivalence, $1: exit $status after $(( $(date +%s) - start )) s, log $work/$1/run.log"
+  if [ "$status" -eq 1 ]; then
+    python3 - "$1" report.json <<'EOF' || echo "equivalence, $1: no point read from $work/$1/report.json"
+import json
+import sys
+
+step, path = sys.argv[1:]
+differences = json.load(open(path))["comparison"]["differences"]
+for difference in differences:
+    line = f"equivalence, {step}: {difference['golden']} differs"
+    if difference["candidate"] != difference["golden"]:
+        line += f" from the candidate's {difference['candidate']}"
+    if "frames" in difference:
+        line += f" in frame {difference['frames']}"
+    print(line)
+if not differences:
+    print(f"equivalence, {step}: the report names no point that differs")
+EOF
   fi
-done
+}
+
+check rtl
+if [ "$status" -ne 0 ]; then
+  exit "$status"
+fi
+
+check layout
+if [ "$status" -eq 2 ]; then
+  check settled
+  if [ "$status" -ne 1 ]; then
+    status=2
+  fi
+fi
+exit "$status"
