@@ -186,18 +186,25 @@ equiv: $(BUILD)/final/psw.def
 	$(call run_stage,equiv,$(EQUIVALENCE) $(BUILD)/final/psw.v $(BUILD)/synth/psw.v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL))
 	@tail -n 1 $(LOGS)/equiv.log
 
-# The same proof on a netlist with one gate changed must be refused: a difference (exit 1) or
-# no answer (exit 2). Any other exit means that the faulty netlist was not compared at all.
+# Each step must refute a netlist with an inverted port driver from tests/cases and name that
+# port: the first step a copy of the synthesized netlist, and the second a copy of the final
+# one, after the first step passes. No answer (exit 2) fails the case like any other exit.
+# Arguments: case, netlist to copy, port, final and synthesized netlists for the proof, and
+# the exit of the first step.
+define equiv_case
+	sh tests/cases/equiv_fault.sh $(2) $(BUILD)/equiv_fault/$(1).v '$(3)'
+	@status=0; $(EQUIVALENCE) $(4) $(5) $(BUILD)/synth/stages $(BUILD)/equiv_fault/$(1) $(RTL) \
+	    > $(LOGS)/equiv_fault_$(1).log 2>&1 || status=$$?; \
+	  grep '^equivalence, ' $(LOGS)/equiv_fault_$(1).log; \
+	  if [ $$status -ne 1 ] || ! grep -q -F ': $(3) differs' $(LOGS)/equiv_fault_$(1).log \
+	      || ! grep -q '^equivalence, rtl: exit $(6) ' $(LOGS)/equiv_fault_$(1).log; then \
+	    echo "equivalence did not refute the $(1) netlist of tests/cases at $(3) with the first step's exit $(6) (exit $$status)"; exit 1; \
+	  else echo "equivalence refuted the $(1) netlist at $(3), as it must"; fi
+endef
 equiv_fault: $(BUILD)/final/psw.def
-	@mkdir -p $(BUILD)/equiv_fault
-	sh tests/cases/equiv_fault.sh $(BUILD)/final/psw.v $(BUILD)/equiv_fault/psw.v
-	@status=0; $(EQUIVALENCE) $(BUILD)/equiv_fault/psw.v $(BUILD)/synth/psw.v $(BUILD)/synth/stages $(BUILD)/equiv_fault/run $(RTL) \
-	    > $(LOGS)/equiv_fault.log 2>&1 || status=$$?; \
-	  tail -n 3 $(LOGS)/equiv_fault.log; \
-	  case $$status in \
-	    1|2) echo "equivalence refused the faulty netlist (exit $$status), as it must" ;; \
-	    *) echo "equivalence gave exit $$status on the faulty netlist of tests/cases"; exit 1 ;; \
-	  esac
+	@mkdir -p $(LOGS) $(BUILD)/equiv_fault
+	$(call equiv_case,synth,$(BUILD)/synth/psw.v,ahb_hreadyout,$(BUILD)/final/psw.v,$(BUILD)/equiv_fault/synth.v,1)
+	$(call equiv_case,final,$(BUILD)/final/psw.v,egr_block[5],$(BUILD)/equiv_fault/final.v,$(BUILD)/synth/psw.v,0)
 
 # SIGN-OFF IN CI
 # A verdict of PARTIAL or OPEN passes, FAIL or ERROR fails.

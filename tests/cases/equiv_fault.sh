@@ -1,12 +1,20 @@
 #!/bin/sh
-# The buffer in front of egr_block[5] becomes an inverter of the same flavour, so that the
-# port carries the complement.
+# The cell that drives one output port becomes its opposite of the same flavour, a buffer for an
+# inverter or an inverter for a buffer, so that the port carries the complement. The netlist is
+# read line by line, because a pattern over the whole file did not finish on a full netlist.
+# Usage: equiv_fault.sh NETLIST FAULTY_NETLIST PORT
 set -eu
-perl -ne 'if (/^ (?:BUF|HB)\w*_ASAP7_75t_([LRS]+)( \S+ \(\.A\([^)]*\),)$/) { $held = $_; $flavour = $1; $rest = $2; next }
-  if (defined $held) {
-    if (/^\s*\.Y\(egr_block\[5\]\)\);$/) { print " INVx2_ASAP7_75t_$flavour$rest\n" } else { print $held }
-    undef $held;
+PORT=$3 perl -ne '
+  BEGIN { $port = quotemeta $ENV{PORT}; $changed = 0 }
+  if (!defined $held && /^\s*(?:INV|BUF|HB)\w*_ASAP7_75t_[A-Z]+ \S+ \(/) { $held = "" }
+  if (!defined $held) { print; next }
+  $held .= $_;
+  next unless /\);\s*$/;
+  if ($held =~ /\.Y\($port\)/) {
+    $held =~ s/^(\s*)INV\w*?_ASAP7_75t_/$1BUFx2_ASAP7_75t_/ or $held =~ s/^(\s*)(?:BUF|HB)\w*?_ASAP7_75t_/$1INVx2_ASAP7_75t_/;
+    $changed++;
   }
-  print' "$1" > "$2"
+  print $held;
+  undef $held;
+  END { exit($changed == 1 ? 0 : 1) }' "$1" > "$2"
 ! cmp -s "$1" "$2"
-grep -q "^ INVx2_ASAP7_75t_[LRS]* \S* (\.A([^)]*),$" "$2"
