@@ -676,9 +676,9 @@ Unlisted addresses in 0xA000 to 0xBFFF end with ERROR.
    * - 0xA800 + 0x80 p + 4 c
      - MEMBER_MAP
      - 16, 11:8, 5:0
-     - 0
+     - 0 (bit 16)
      - RW
-     - ingress port p, client c (0 to 19): bit 16 valid, 11:8 source, 5:0 group. c above 19 ends with ERROR
+     - ingress port p, client c (0 to 19): bit 16 valid, 11:8 source, 5:0 group. c above 19 ends with ERROR. A core reset clears bit 16 only. Bits 11:8 and 5:0 keep their values, which are undefined at power-up
    * - 0xAC00 + 0x80 q + 4 t
      - PROT_SLOT
      - 16, 5:0

@@ -1380,7 +1380,7 @@ After every fabric reset the testbench starts two writes to OAM_SD_WINDOW whose 
      - S4
      - passes
    * - ``protect``
-     - ROW_DATA and MEMBER_MAP entries of every port read back. CV and APS on an idle protection path, and their counts over 12 multiframes of 4 rounds with CV_PERIOD 1 and 3, on that path and on a second one of port 7. Forced bridges of 1-slot, 5-slot and 2-slot members and their release. MS below FS, EXER and lockout (also of a group without members), a row write to a bridged group, and a far-end request on a member above N. A 1-slot bridge that shares internal slot 24, and a 2-slot bridge whose second pair shares it after the first pair has claimed another slot, both with the shadow read back. A higher request while a patch waits for its commit. The far end's bridged field selecting the protection path, and the release of both ends with the selector first, in group 0 and again in group 62 over a second path. Three bridges from one fully loaded input (two shared, one that cannot be placed) and one found by the search in group 35, which then refuses a row write. A core reset with a member bridged, then the same request again. Eight SF events to one group in one cycle and the failed step of that group, whose protection path has no slots. Wait-to-restore after an SF, and an SF of a client without a member entry.
+     - ROW_DATA and MEMBER_MAP entries of every port read back. CV and APS on an idle protection path, and their counts over 12 multiframes of 4 rounds with CV_PERIOD 1 and 3, on that path and on a second one of port 7. Forced bridges of 1-slot, 5-slot and 2-slot members and their release. MS below FS, EXER and lockout (also of a group without members), a row write to a bridged group, and a far-end request on a member above N. A 1-slot bridge that shares internal slot 24, and a 2-slot bridge whose second pair shares it after the first pair has claimed another slot, both with the shadow read back. A higher request while a patch waits for its commit. The far end's bridged field selecting the protection path, and the release of both ends with the selector first, in group 0 and again in group 62 over a second path. Three bridges from one fully loaded input (two shared, one that cannot be placed) and one found by the search in group 35, which then refuses a row write. A core reset with a member bridged, a move of the bridge pending and a fail bit set, after which every group state, both fail registers, the member and protection entries of every group in use and two group rows read as on a fresh block, then the same request again. Eight SF events to one group in one cycle and the failed step of that group, whose protection path has no slots. Wait-to-restore after an SF, and an SF of a client without a member entry.
      - R1, R3, R4, R5, R8, S2, S3, S6
      - passes
 
@@ -1403,11 +1403,13 @@ Mutants and coverage are measured by the sign-off command, which needs every run
 * mutants: 27 of 30 caught over all modules and 20 of 20 in control logic, against bars of 26 and 14 (26 and 18 before the tests for the survivors below), as in release 1.0,
 * coverage: 98.8% of lines and 97.6% of branches, against 90% (98.8% and 97.5% in release 1.0).
 
-The testbench was not changed for 1.1. An enable of an RTL gate that lost one of its terms was caught by the runs in 18 of 22 trials on the engine's gates. The four that passed every run drop a reset term from the enables of ``pend_valid`` and ``fail``, ``pend_bridge`` and ``pend_select`` and ``member_valid``, or the row data reset from ``row_wdata``. They are checked by reading the code only.
+The testbench was not changed for 1.1. An enable of an RTL gate that lost one of its terms was caught by the runs of 1.1 in 18 of 22 trials on the engine's gates. The four that passed every run drop a reset term from the enables of ``pend_valid`` and ``fail``, ``pend_bridge`` and ``pend_select`` and ``member_valid``, or the row data reset from ``row_wdata``.
+Run ``protect`` now checks what each of them leaves behind a core reset, and each is a fault of the sign-off configuration that must fail the bench (a patch in tests/cases).
+The row data reset shows only when the engine's row register holds data at the reset, which it takes from the last group visited, so the run first writes a row into every group that it has not set up.
 
 Surviving mutants:
 
-* The write clock of one ingress buffer copy inverted. With zero-delay models the write lands half a cycle later, still before any read of the row, so no test at the pins can see it.
+* The write clock of one ingress buffer copy inverted. The write address and every read address of a copy are registered at one edge from the same round parity, the write address with the parity and the read addresses with its inverse, so no row is ever read at the edge at which it is written. The inverted clock writes the same address and data at the falling edge half a cycle before that edge, since the write register has held them from the rising edge before. Only a read of the same row at that edge could tell the two apart, and the earliest read of a row comes one cycle after its write (slot 19 read in slot 0 of the next round). In zero-delay simulation, at RTL and at gate level, the mutant is therefore equal to the design at every pin in every cycle, for any input, and a copy of the RTL with this change passes every run in Verilator. In silicon it leaves half a period for the path from the write register to the macro, which is a matter for timing analysis and not for a testbench.
 * The parity of a round realigned by an off-calendar strobe inverted. It changes only blocks in flight across the realignment, whose latency is not defined.
 * The software flag of event slot B inverted. The flag is written at phase 2 of every frame and read only at phase 6, and with its output inverted its own hold path inverts it in each of the four cycles between, so every read sees the written value and no input can tell it from the design. The sign-off proof does not finish in its time on this design. A copy of the RTL with this change passes ``protect`` in the simulator.
 

@@ -96,3 +96,24 @@ reason = "held in core flops and taken by the slave only when the synchronized a
 [[goal]]
 figure = "power_mw"
 max = 130
+
+# FAULTS
+# pend_valid and fail keep their values through a core reset
+[[fault]]
+patch = "tests/cases/engine_flags_reset_lost.patch"
+fails = "bench"
+
+# pend_bridge and pend_select keep their values through a core reset
+[[fault]]
+patch = "tests/cases/engine_pending_reset_lost.patch"
+fails = "bench"
+
+# member map entries stay valid through a core reset
+[[fault]]
+patch = "tests/cases/engine_member_reset_lost.patch"
+fails = "bench"
+
+# the clear after a core reset writes the last row held into every group row
+[[fault]]
+patch = "tests/cases/engine_row_clear_lost.patch"
+fails = "bench"

@@ -1166,17 +1166,20 @@
     row_writes_in_flight();
     concurrent_bridges();
 
-    // S6: a core reset with a group bridged leaves nothing behind
+    // S6: a core reset with a group bridged, a step pending and a fail bit set leaves nothing behind
     forced_bridge(0, 1, 0, "member 1 before the reset");
-    core_reset_pulse();
+    rows_in_use();
+    reset_with_step_pending();
     ahb_read(ENG_CONTROL, value, error);
     if (!error)
       fail("engine access ended OKAY during its initialization");
+    mf_rounds = 1;
     restore_multiframe();
     engine_ready();
     read_expect(ENG_CONTROL, 32'h0, 32'hff);
     read_expect(request_word_address(0, 0), 32'h0, 32'hffff_ffff);
     expect_group(0, 16'h0000, 1'b0, "after core reset");
+    engine_cleared();
     check_active_cleared(3);
     rounds(4);
 
@@ -1188,6 +1191,98 @@
     wait_to_restore();
     no_member_event();
     rounds(2);
+  endtask
+
+  // Rows of the groups below 8 that the bench has not set up are written
+  // as groups that are off but hold data, so the engine's row register holds
+  // data whichever group the sweep visited last before a reset.
+  task automatic rows_in_use();
+    logic [255:0] row;
+    logic [31:0] busy;
+    int polls;
+    row = '0;
+    row[15:0] = {5'd17, 3'd6, 5'd9, 3'd2};
+    row[231:224] = {5'd14, 3'd3};
+    for (int i = 0; i < 8; i++)
+      write_ok(ROW_DATA + 16'(4 * i), row[32 * i +: 32]);
+    for (int g = 0; g < 8; g++) begin
+      if (groups[g].count != 0)
+        continue;
+      write_ok(ROW_COMMAND, 32'h100 | 32'(g));
+      polls = 0;
+      do begin
+        read_ok(ROW_COMMAND, busy);
+        polls++;
+      end while (busy[0] === 1'b1 && polls < 100);
+    end
+  endtask
+
+  // Member 1 is bridged by FS. Just after a multiframe start of 128 rounds,
+  // FS on member 3 and the release of member 1 move the bridge in one step,
+  // which then waits for the next sample, 2,540 cycles away. The core reset
+  // comes while the patch is pending. Group 1 keeps its fail bit from
+  // concurrent_bridges.
+  task automatic reset_with_step_pending();
+    logic [31:0] state;
+    int polls;
+    read_expect(FAIL_LOW, 32'h2, 32'h2);
+    set_multiframe(128);
+    request_command(0, 2, COMMAND_FS);
+    wait_boundary_lead(128 * CAL_SLOTS - CAL_SLOTS);
+    request_command(0, 0, COMMAND_NONE);
+    polls = 0;
+    do begin
+      read_ok(group_state_address(0), state);
+      polls++;
+    end while (!(state[17] === 1'b1 && state[21:18] === 4'd3) && polls < 200);
+    if (state[17] !== 1'b1 || state[21:18] !== 4'd3)
+      fail($sformatf("bench: member 3's patch not pending before the reset, group state %h", state));
+    if (cycles_to_boundary() < 4 * CAL_SLOTS)
+      fail("bench: the pending patch reached its commit sample before the reset");
+    core_reset_pulse();
+  endtask
+
+  // Every engine table as on a fresh block: the group states and fail bits,
+  // the member and protection entries of every group the bench set up, and
+  // two rows read through ROW_DATA
+  task automatic engine_cleared();
+    logic [31:0] value;
+    logic [31:0] busy;
+    int polls;
+    int read_groups [2] = '{0, 63};
+    read_expect(ENG_STATUS, 32'h1, 32'h00ff_3f0f);
+    read_expect(FAIL_LOW, 32'h0, 32'hffff_ffff);
+    read_expect(FAIL_HIGH, 32'h0, 32'hffff_ffff);
+    for (int g = 0; g < 64; g++) begin
+      read_ok(group_state_address(g), value);
+      if (value[23:0] !== 24'h0)
+        fail($sformatf("group %0d state %h after core reset, want 0", g, value));
+    end
+
+    // the source and group fields of MEMBER_MAP keep their values
+    for (int g = 0; g < 64; g++) begin
+      for (int i = 0; i < groups[g].count; i++)
+        read_expect(member_map_address(groups[g].working_port[i], groups[g].working_client[i]), 32'h0, 32'h1_0000);
+      if (groups[g].count == 0)
+        continue;
+      read_expect(member_map_address(groups[g].prot_port, groups[g].prot_client), 32'h0, 32'h1_0000);
+      foreach (groups[g].prot_slots[i])
+        read_expect(prot_slot_address(groups[g].prot_port, groups[g].prot_slots[i]), 32'h0, 32'h1_003f);
+    end
+
+    foreach (read_groups[j]) begin
+      write_ok(ROW_COMMAND, 32'(read_groups[j]));
+      polls = 0;
+      do begin
+        read_ok(ROW_COMMAND, busy);
+        polls++;
+      end while (busy[0] === 1'b1 && polls < 100);
+      for (int i = 0; i < 8; i++) begin
+        read_ok(ROW_DATA + 16'(4 * i), value);
+        if (value !== 32'h0)
+          fail($sformatf("row of group %0d word %0d reads %h after core reset, want 0", read_groups[j], i, value));
+      end
+    end
   endtask
 
   // A working path's SF bridges its member; when the SF clears, the group
