@@ -13,6 +13,7 @@ REPORTS := $(BUILD)/reports
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco eco_case final check check_route check_gating check_gating_case equiv equiv_fault
+.PHONY: check_spares check_spares_case
 .PHONY: early ci measure clock_report paths views gate_enables_case
 .PHONY: scan_flush four_state_reset unit_map abstract_check power_record power_record_case
 .PHONY: signoff release full_signoff bumps clean FORCE
@@ -32,9 +33,9 @@ final: $(BUILD)/final/psw.gds $(BUILD)/final/psw.png $(MEMORY_LIBS)
 # Each stage keeps a hash of its inputs and settings beside its output, and runs again
 # only when that hash changes, whatever the files' dates.
 $(BUILD)/synth.inputs: $(RTL) tools/synth.tcl tools/flow.mk $(SDC) flow/gate_enables.py flow/netlist.py FORCE
-$(BUILD)/floorplan.inputs: $(BUILD)/synth/psw.v $(SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl FORCE
-$(BUILD)/place.inputs: $(BUILD)/floorplan.odb $(SETUP) flow/place.tcl flow/scan.tcl FORCE
-$(BUILD)/cts.inputs: $(BUILD)/place.odb $(SETUP) flow/cts.tcl tools/flow.mk FORCE
+$(BUILD)/floorplan.inputs: $(BUILD)/synth/psw.v $(SETUP) flow/floorplan.tcl flow/spares.tcl flow/pdn.tcl flow/scan.tcl FORCE
+$(BUILD)/place.inputs: $(BUILD)/floorplan.odb $(SETUP) flow/place.tcl flow/spares.tcl flow/scan.tcl FORCE
+$(BUILD)/cts.inputs: $(BUILD)/place.odb $(SETUP) flow/cts.tcl flow/spares.tcl flow/clock_balance.tcl tools/flow.mk FORCE
 $(BUILD)/route.inputs: $(BUILD)/cts.odb $(SETUP) flow/route.tcl FORCE
 $(BUILD)/eco.inputs: $(BUILD)/route.odb $(SETUP) flow/eco.tcl tools/flow.mk FORCE
 $(BUILD)/final.inputs: $(BUILD)/eco.odb $(SETUP) flow/final.tcl flow/merge_gds.py flow/image.tcl FORCE
@@ -80,7 +81,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	$(call run_stage,floorplan,NETLIST=$(BUILD)/synth/psw.v OUT=$@ $(LAYOUT) flow/floorplan.tcl)
 
 $(BUILD)/place.odb: $(BUILD)/place.inputs
-	$(call run_stage,place,IN=$(BUILD)/floorplan.odb OUT=$@ $(LAYOUT) flow/place.tcl)
+	$(call run_stage,place,IN=$(BUILD)/floorplan.odb OUT=$@ SPARES=$(BUILD)/spares.csv $(LAYOUT) flow/place.tcl)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call run_stage,cts,IN=$(BUILD)/place.odb OUT=$@ CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" $(LAYOUT) flow/cts.tcl)
@@ -181,6 +182,30 @@ check_gating_case: $(BUILD)/final/psw.def
 	done < $(GATING_FAULTS).planted
 	@echo "the gating check failed on the six faults of tests/cases and listed each, as it must"
 
+# The spares of the final layout against the list that placement wrote: every island with its
+# whole set, none missing, moved, resized or swapped, inputs tied, gate outputs open, the flops
+# clocked by a free-running leaf and on a chain, and the reach by unit, in reports/spares.rpt.
+# It must also fail on the faults that tests/cases plants, each under its own item.
+CHECK_SPARES = DATABASE=$(BUILD)/final.odb LIST=$(BUILD)/spares.csv $(LAYOUT) flow/check_spares.tcl
+check_spares: $(BUILD)/final/psw.def
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call run_stage,check_spares,REPORT=$(REPORTS)/spares.rpt $(CHECK_SPARES))
+	@grep -E '^(PASS|FAIL) ' $(LOGS)/check_spares.log
+
+SPARE_FAULTS := $(LOGS)/check_spares_fault
+check_spares_case: $(BUILD)/final/psw.def
+	@mkdir -p $(LOGS)
+	@if REPORT=$(SPARE_FAULTS).rpt CASE=tests/cases/spare_faults.tcl $(CHECK_SPARES) > $(SPARE_FAULTS).log 2>&1; then \
+	  echo "the spare check passed the faults of tests/cases"; exit 1; fi
+	@grep '^CASE ' $(SPARE_FAULTS).log | cut -c6- > $(SPARE_FAULTS).planted
+	@if [ "$$(wc -l < $(SPARE_FAULTS).planted)" -ne 7 ]; then \
+	  tail -20 $(SPARE_FAULTS).log; echo "tests/cases did not plant its seven faults"; exit 1; fi
+	@while read -r item; do \
+	  if grep -q -- "^FAIL $$item" $(SPARE_FAULTS).log; then echo "failed: $$item"; \
+	  else tail -30 $(SPARE_FAULTS).log; echo "the spare check did not fail '$$item'"; exit 1; fi; \
+	done < $(SPARE_FAULTS).planted
+	@echo "the spare check failed on each fault of tests/cases, as it must"
+
 # The final netlist against the RTL, with the scan outputs left out of both.
 equiv: $(BUILD)/final/psw.def
 	$(call run_stage,equiv,$(EQUIVALENCE) $(BUILD)/final/psw.v $(BUILD)/synth/psw.v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL))
@@ -234,6 +259,8 @@ ci:
 	$(MAKE) check
 	$(MAKE) check_gating
 	$(MAKE) check_gating_case
+	$(MAKE) check_spares
+	$(MAKE) check_spares_case
 	$(MAKE) equiv
 	$(MAKE) early
 
@@ -466,7 +493,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@$(MAKE) --no-print-directory final
 	@status=0; summary=""; \
-	  for part in full_signoff measure clock_report check_gating check_gating_case scan_flush four_state_reset views abstract_check \
+	  for part in full_signoff measure clock_report check_gating check_gating_case check_spares check_spares_case equiv_fault scan_flush four_state_reset views abstract_check \
 	      paths unit_map power_record power_record_case; do \
 	    if $(MAKE) --no-print-directory $$part; then summary="$$summary PASS:$$part"; else summary="$$summary FAIL:$$part"; status=1; fi; \
 	  done; \

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/spares.tcl
 open_stage $::env(IN)
 set block [ord::get_db_block]
 
@@ -17,10 +18,16 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
+# The builder rewires the sinks' clock pins, so the spare flops are free while it runs.
+spare_flops 0
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+# BUFx16f at the root and in the upper levels takes about 25 ps off the insertion that the
+# spare flops at the core's edges add.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable {*}$::env(CTS_TOOL_ARGS)
 set ::clock_tree_built 1
+spare_flops 1
 
 # A GATE FOR EACH CLUSTER
 # The builder copies most gates whose flops lie in several leaf clusters, but leaves a few with
@@ -103,17 +110,13 @@ puts "GATES $copies copies, one for each further leaf cluster behind a gate, and
 read_sdc constraints/psw_func.sdc
 estimate_parasitics -placement
 
+source flow/clock_balance.tcl
+balance_leaves 6 -placement detailed_placement
+
 # MEMORIES ON THE REGISTER TREE
 # Each memory gets a buffer beside its clock pins, fed from the tree net whose arrival brings
 # the pins its internal arrival ahead of the mean register arrival. Arrivals are midway between
 # early and late, at the slow corner.
-proc arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
-  if {[regexp {\(clk_core \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
 # Mean arrival at the registers' clock pins, memories left out
 proc register_mean {} {
   set total 0.0
@@ -126,24 +129,6 @@ proc register_mean {} {
     incr count
   }
   expr {$total / $count}
-}
-
-# A tree net behind a clock gate must never feed a memory, so only nets that reach the root
-# through buffers and inverters alone are offered.
-proc free_running {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { return [expr {[llength [$net getBTerms]] > 0}] }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|CKINV)} $master]} { return 0 }
-    set input [[$inst findITerm A] getNet]
-    if {$input eq "NULL"} { return 0 }
-    set net $input
-  }
 }
 
 proc tree_nets {} {
@@ -203,8 +188,8 @@ detailed_placement
 
 # Rounds alternate between the feeding net and the buffer's size, smaller steps, until each
 # memory lies within 4 ps of its aim.
-set sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-for {set round 0} {$round < 6} {incr round} {
+set sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -placement
   set tree [tree_nets]
   set register_mean [register_mean]

@@ -184,6 +184,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE CELLS
+source flow/spares.tcl
+spare_islands
+
 # PINS
 # Ingress and egress bits stay in their port's band. The clock root sits at the centre
 # of the south edge, and the other south pins keep clear of the engine's tables.
@@ -214,6 +218,7 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # POWER AND SCAN
 source flow/pdn.tcl
+spare_hold
 source flow/scan.tcl
 scan_swap
 scan_gates

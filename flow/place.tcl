@@ -1,12 +1,17 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 open_stage $::env(IN)
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.70
 
-# The chains follow the first placement, then the placer refines around them.
+# The spares take their flavour and clock from the first placement, and the chains follow it,
+# with the spare flops in. Then the placer refines around them.
+spare_choices
+spare_list $::env(SPARES)
 scan_stitch
+spare_flops 1
 global_placement -incremental -timing_driven -routability_driven -density 0.70
 
 # REPAIR
