@@ -26,6 +26,7 @@ set unit_classes {
   u_maps.* {maps and commit}
   u_engine.* {engine loop}
   u_oam.* {path OAM}
+  spare_r* {spare flops}
 }
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} { source $::env(CASE) }
 

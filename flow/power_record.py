@@ -10,7 +10,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import OUTPUT_PINS, Netlist
 
-UNITS = ["u_maps", "u_engine", "u_oam", "u_datapath", "g_cfg_stage", "u_cross", "u_ahb", "u_reset", "top"]
+UNITS = ["u_maps", "u_engine", "u_oam", "u_datapath", "g_cfg_stage", "u_cross", "u_ahb", "u_reset", "spares", "top"]
+SPARE = re.compile(r"spare_r\d+_c\d+_")
 KINDS = ["flops", "clock tree", "clock gates", "logic", "hold buffers", "memories"]
 HOLD_BUFFER = re.compile(r"hold\d+$")
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
@@ -99,6 +100,8 @@ def stated_memory_power():
 
 
 def unit_of(name):
+    if SPARE.match(name):
+        return "spares"
     first = re.sub(r"\[\d+\]$", "", name.split(".")[0])
     return first if first in UNITS else None
 
@@ -201,7 +204,7 @@ class Run:
                 self.kind[name] = "hold buffers"
             else:
                 self.kind[name] = "logic"
-            if self.kind[name] in ("memories", "clock gates", "flops"):
+            if self.kind[name] in ("memories", "clock gates", "flops") or SPARE.match(name):
                 self.unit[name] = unit_of(name) or "top"
 
     # CLOCK TREE
@@ -268,7 +271,7 @@ class Run:
     # most of its loads belong to, working back from the flops, gates, memories and output ports.
     def attribute_logic(self):
         netlist = self.netlist
-        open_cells = {name for name, kind in self.kind.items() if kind in ("logic", "hold buffers")}
+        open_cells = {name for name, kind in self.kind.items() if kind in ("logic", "hold buffers") and name not in self.unit}
         ports = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s*)?(\w+)", netlist.text, re.M))
         outputs = {net for lhs, net in netlist.aliases.items() if re.sub(r"\[\d+\]$", "", lhs) in ports}
         outputs |= {net for net in netlist.drivers if re.sub(r"\[\d+\]$", "", net) in ports}

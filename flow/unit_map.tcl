@@ -27,6 +27,7 @@ proc result {ok text} {
 # The first pattern that matches a cell's name gives its unit. Cells that match none, such
 # as the datapath's own slot pipeline and the unnamed logic, take their unit from their nets.
 set units {
+  spare    {^spare_r\d+_c\d+_}
   ingress  {^u_datapath\.g_ingress}
   crossbar {^u_datapath\.u_crossbar\.}
   egress   {^u_datapath\.g_egress}

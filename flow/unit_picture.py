@@ -15,6 +15,7 @@ UNITS = [
     ("engine", "engine", (140, 86, 75)),
     ("config", "AHB, crossing, resets", (227, 119, 194)),
     ("clock", "clock tree", (23, 190, 207)),
+    ("spare", "spare islands", (0, 0, 0)),
 ]
 
 # 5 x 7 glyphs, one byte a row, bit 4 leftmost
@@ -190,12 +191,13 @@ def placement(units_path, title, out_path):
                 canvas.put(frame.margin + column, frame.margin + row,
                            blend(colours[best], 0.35 + 0.65 * min(1.0, total / 0.6)))
 
-    # Clock buffers are few and small, so each is drawn over the other units as a dot of 3 x 3 pixels
+    # Clock buffers and spare cells are few and small, so each is drawn over the other units as
+    # a dot of 3 x 3 pixels
     for (x, y, width, height), unit in shapes["cell"]:
-        if unit == "clock":
+        if unit in ("clock", "spare"):
             column = int(frame.x(x + width / 2.0))
             row = int(frame.y(y + height / 2.0))
-            canvas.fill(column - 1, row - 1, column + 2, row + 2, colours["clock"])
+            canvas.fill(column - 1, row - 1, column + 2, row + 2, colours[unit])
 
     draw_frame(canvas, frame, shapes, lambda unit: blend(colours.get(unit, GREY), 0.2))
 
