@@ -44,11 +44,16 @@ gatesyn ref --top psw -G "INTERNAL_SLOTS=${INTERNAL_SLOTS:-40}" --unit-per-file 
   --remove-port scan_out --findings "$work/rtl/in/findings.txt" -o "$work/rtl/in/ref.v" "$@"
 
 # NETLISTS
-# Fill, decap and tap cells have no logic and no Liberty view.
+# Fill, decap and tap cells have no logic and no Liberty view. Spare cells drive nothing but
+# the scan chain, which scan_en at 0 hides, so they go too, each spare flop left as a wire from
+# its scan input to its scan output. A spare flop would otherwise stand as a register without
+# a partner, which leaves the register-by-register step undecided.
 strip_netlist() {
   perl -0pe 's/(module psw ?\([^;]*?)(,\s*scan_out\b|\bscan_out\s*,)/$1/;
     s/^\s*output \[16:0\] scan_out;/ wire [16:0] scan_out;/m;
-    s/^ (?:FILLER|DECAP|TAPCELL)\w* \S+ \(\);\n//mg' "$1" > "$2"
+    s/^ (?:FILLER|DECAP|TAPCELL)\w* \S+ \(\);\n//mg;
+    s/^ SDFH\w* spare_r\d+_c\d+_flop \(([^;]*)\);\n/my $p = $1; $p =~ m{\.QN\(([^()]+)\)} && (my $q = $1); $p =~ m{\.SI\(([^()]+)\)} && (my $i = $1); "assign $q = $i;\n"/mge;
+    s/^ \w+ spare_r\d+_c\d+_\w+ \([^;]*\);\n//mg' "$1" > "$2"
   grep -q ' wire \[16:0\] scan_out;' "$2"
 }
 strip_netlist "$synthesized" "$work/rtl/in/psw.v"
