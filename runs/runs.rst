@@ -308,3 +308,83 @@ Area is the standard-cell area with the memories, from the placer.
      - 0
      - 35,948
      - signoff8, signoff9 (release 1.1)
+   * - run31
+     - spare islands, tree as in 1.1
+     - final (ECO)
+     - +9.6
+     - 0
+     - +10.1
+     - none
+     - 0
+     - not kept
+     - spares1.rst; insertion 384.8, skew 65.1 ps
+   * - run32
+     - leaf balance on placement estimates
+     - final (ECO)
+     - +26.6
+     - 0
+     - +10.0
+     - none
+     - 0
+     - not kept
+     - spares1.rst; skew 62.0 ps
+   * - run33
+     - and delay buffers at early drivers
+     - final (ECO)
+     - +9.8
+     - 0
+     - +10.0
+     - none
+     - 0
+     - not kept
+     - spares1.rst; a gate two levels deep
+   * - run34
+     - delay buffers only on free-running nets
+     - final (ECO)
+     - +10.6
+     - 0
+     - +10.0
+     - none
+     - 0
+     - not kept
+     - spares1.rst; insertion 382.6 ps
+   * - run35
+     - and balance on global-route estimates
+     - final (ECO)
+     - -0.05
+     - not kept
+     - +10.1
+     - none
+     - 0
+     - not kept
+     - spares1.rst; dropped
+   * - run36
+     - BUFx16f at the root and in the tree, four threads
+     - final (ECO)
+     - +20.8
+     - 0
+     - +10.0
+     - none
+     - 0
+     - not kept
+     - spares1.rst
+   * - run37
+     - 0678d79, as run36 at eight threads
+     - final (ECO)
+     - +12.9
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 36,583
+     - spares1.rst, signoff10
+   * - run38
+     - 0678d79, clean clone; databases equal to run37
+     - final (ECO)
+     - +12.9
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 36,583
+     - signoff10, signoff11 (release 1.2)
