@@ -11,12 +11,14 @@ global_placement -timing_driven -routability_driven -density 0.70
 spare_choices
 spare_list $::env(SPARES)
 scan_stitch
-spare_flops 1
 global_placement -incremental -timing_driven -routability_driven -density 0.70
 
 # REPAIR
+# A chain may end on a spare flop, so the spare flops are held only once the ports have their
+# buffers.
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+spare_flops 1
 repair_design
 detailed_placement
 estimate_parasitics -placement
