@@ -1,16 +1,16 @@
 name,figure,value
 psw,bench_blocks_per_cycle,8
 psw,bench_latency_cycles,70
-psw,cell_area_um2,23929.2
+psw,cell_area_um2,24455.8
 psw,core_area_um2,53920.3
 psw,die_area_um2,55973.2
 psw,excepted_endpoints,416
 psw,exceptions,11
-psw,hold_slack_ns,0.009594
+psw,hold_slack_ns,0.009428
 psw,max_delays_ns,5.88
 psw,period_ns,0.64
-psw,power_mw,122.01
-psw,setup_slack_ns,0.041288
+psw,power_mw,123.4
+psw,setup_slack_ns,0.01726
 psw,synth_cells,117848
-psw,timed_endpoints,159038
-psw,wire_length_um,1.34134e+06
+psw,timed_endpoints,159602
+psw,wire_length_um,1.32842e+06
