@@ -147,3 +147,38 @@ The plan's section Clock gating was read before the gates were designed, with th
      - medium
      - The plan's counts by unit leave the active words out. Run record power1 shows that the 4,480 flops behind the 240 gates of 1.0 draw 0.004 uW each, against about 2 uW for a flop on a running clock, so those gates work.
      - the flops by unit, gated and ungated, in run records power1 and power2
+
+Reading of release 1.2
+----------------------
+
+The plan's section Spare cells and its metal-only ECO stage were read against the flow's scripts and run records of release 1.1 before the islands were placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - A spare flop with its clock on a tie cell is traced by the scan stitch to no clock root and stops placement. Past that, 120 flops are on no chain, and timing finds them unclocked and their pins unconstrained.
+     - high
+     - Each spare flop is a sink of the running clock from the floorplan on, on a leaf that no gate drives and balanced by the tree, with its scan enable on ``scan_en`` and its scan pins in a chain. Only its data input is tied. The islands beside the AHB-Lite slave carry a ``clk_fab`` flop. The unit map names the spares.
+     - the flow through routing in run39, ``make check`` (17 chains, no flop off a chain), ``make check_spares``, ``make scan_flush`` and sign-off's timing in both modes in signoff11
+   * - R16
+     - Skew at SS has 4.7 ps of margin. A spare flop hung on a leaf by a fix adds about 4 fF, which breaks 60 ps on a late leaf and takes hold from every flop on it, and a leaf behind a gate would give an added stage the wrong clock.
+     - high
+     - No fix touches a clock net (R15). The ECO stage keeps the wires of every net outside its change list and checks that it did, and the ECO's own configuration allows no cell added, removed, moved or resized and no more nets rerouted than the change list touches. The tree of 1.2 was judged after placement and after the tree stage, and its margin at SS is 8.3 ps in run39 (run record spares1).
+     - the trial's sign-off run with its frozen figures and the clock report against the start (run record eco_trial1)
+   * - R17
+     - An AND term added from a NAND2 and an inverter of x1 drive 20 um away costs about 60 ps at SS, more than the worst path of path OAM has.
+     - medium
+     - A reach of 10 um in the engine, path OAM, configuration and the maps and 20 um elsewhere, which one grid meets everywhere at 9.5 um, x2 drive for NAND2, NOR2 and inverters, and SLVT islands among the engine's cells.
+     - ``make check_spares`` (reach by unit), and the trial's added term on a path within 100 ps of its unit's worst setup slack (run record eco_trial1)
+   * - R18
+     - A fix that holds the engine's row write-back while a pending flag is set puts a gated register into a gate's enable and fails the gating check.
+     - medium
+     - Such a term reaches the enable through a spare flop on the running clock, with the extra cycle in the RTL patch, or stands as a listed exception of the gating check with its check timed.
+     - the trial's register stage into a gate's enable, through a spare flop (run record eco_trial1)

@@ -47,7 +47,7 @@ Port timing
 Each budget below is the share of the period that the logic outside takes: the sender's share for an input, the receiver's for an output.
 Budgets are counted from the mean clock arrival at the block's registers, not from the edge at the clock pin, so the neighbours' clocks must reach their registers at the same time (section Clocks).
 Hold is checked with an external delay of 0, so data from outside must not change before that clock edge.
-Inside the block, the ECO stage keeps 10 ps of hold slack on the extracted wires (+10.1 ps worst at FF in flow run run30), since the chip's flat timing reads hold inside a block a few ps worse than the block alone.
+Inside the block, the ECO stage keeps 10 ps of hold slack on the extracted wires (+10.0 ps worst at FF in flow run run39), since the chip's flat timing reads hold inside a block a few ps worse than the block alone.
 
 .. list-table::
    :header-rows: 1
@@ -104,12 +104,12 @@ Clocks
 The specification caps insertion at 380 ps, so that the block matches the shims on the same chip tree, and skew at 60 ps, counted with each memory's internal clock arrival.
 The tree feeds each memory clock pin early by the internal arrival stated for its type, so that the memory's effective arrival, pin arrival plus internal arrival, lines up with the flops.
 
-The figures below are from the clock report (``make clock_report``) of flow run run30, with extracted wires and the 5% OCV derate of the constraints.
+The figures below are from the clock report (``make clock_report``) of flow run run39, with extracted wires and the 5% OCV derate of the constraints.
 Each arrival is midway between early and late, so the derate does not count as skew, and counts from an edge at the clock port through the BUFx4 driver of the port budgets.
 The tree is the same in both modes, and func and shift give the same figures.
 Figures at the memories are estimates, because the kit gives the memories a typical view only (section Known limits).
 
-.. list-table:: ``clk_core`` insertion by group, func and shift, run30
+.. list-table:: ``clk_core`` insertion by group, func and shift, run39
    :header-rows: 1
    :widths: 8 24 9 11 12 12 12 12
 
@@ -123,128 +123,128 @@ Figures at the memories are estimates, because the kit gives the memories a typi
      - skew (ps)
    * - SS
      - flops
-     - 36,611
+     - 36,929
      - 0
-     - 310.5
-     - 332.3
-     - 365.8
-     - 55.3
+     - 280.9
+     - 297.7
+     - 324.9
+     - 44.1
    * - SS
      - ``fakeregfile_64x64``
      - 64
      - 40
-     - 282.5
-     - 294.8
-     - 325.4
-     - 42.8
+     - 247.4
+     - 256.2
+     - 289.0
+     - 41.6
    * - SS
      - ``fakeregfile_128x64``
      - 16
      - 45
-     - 286.9
-     - 290.4
-     - 292.8
-     - 6.0
+     - 246.4
+     - 258.8
+     - 287.6
+     - 41.2
    * - SS
      - ``fakeram7_64x256``
      - 1
      - 70
-     - 282.5
-     - 282.5
-     - 282.5
+     - 231.1
+     - 231.1
+     - 231.1
      - 0.0
    * - SS
      - ``fakeram7_256x32``
      - 1
      - 50
-     - 281.8
-     - 281.8
-     - 281.8
+     - 239.2
+     - 239.2
+     - 239.2
      - 0.0
    * - TT
      - flops
-     - 36,611
+     - 36,929
      - 0
-     - 225.1
-     - 242.3
-     - 263.6
-     - 38.6
+     - 209.6
+     - 223.6
+     - 244.0
+     - 34.3
    * - TT
      - ``fakeregfile_64x64``
      - 64
      - 40
-     - 199.4
-     - 211.2
-     - 230.8
-     - 31.4
+     - 181.5
+     - 190.1
+     - 213.8
+     - 32.3
    * - TT
      - ``fakeregfile_128x64``
      - 16
      - 45
-     - 204.7
-     - 210.6
-     - 215.6
-     - 10.9
+     - 186.2
+     - 193.6
+     - 212.2
+     - 26.0
    * - TT
      - ``fakeram7_64x256``
      - 1
      - 70
-     - 202.6
-     - 202.6
-     - 202.6
+     - 172.5
+     - 172.5
+     - 172.5
      - 0.0
    * - TT
      - ``fakeram7_256x32``
      - 1
      - 50
-     - 200.5
-     - 200.5
-     - 200.5
-     - 0.0
-   * - FF
-     - flops
-     - 36,611
-     - 0
-     - 175.9
-     - 191.3
-     - 206.3
-     - 30.3
-   * - FF
-     - ``fakeregfile_64x64``
-     - 64
-     - 40
-     - 151.5
-     - 164.1
      - 179.7
-     - 28.2
+     - 179.7
+     - 179.7
+     - 0.0
+   * - FF
+     - flops
+     - 36,929
+     - 0
+     - 169.8
+     - 182.4
+     - 199.1
+     - 29.3
+   * - FF
+     - ``fakeregfile_64x64``
+     - 64
+     - 40
+     - 144.9
+     - 153.4
+     - 171.7
+     - 26.9
    * - FF
      - ``fakeregfile_128x64``
      - 16
      - 45
-     - 158.4
-     - 165.5
-     - 173.1
-     - 14.7
+     - 150.3
+     - 157.3
+     - 169.9
+     - 19.6
    * - FF
      - ``fakeram7_64x256``
      - 1
      - 70
-     - 157.2
-     - 157.2
-     - 157.2
+     - 139.6
+     - 139.6
+     - 139.6
      - 0.0
    * - FF
      - ``fakeram7_256x32``
      - 1
      - 50
-     - 154.4
-     - 154.4
-     - 154.4
+     - 146.7
+     - 146.7
+     - 146.7
      - 0.0
 
 Over all groups the block gives:
 
-.. list-table:: ``clk_core`` insertion and skew of the block, run30
+.. list-table:: ``clk_core`` insertion and skew of the block, run39
    :header-rows: 1
    :widths: 16 28 32 24
 
@@ -253,22 +253,22 @@ Over all groups the block gives:
      - effective arrival (ps)
      - skew (ps)
    * - SS
-     - 365.8
-     - 310.5 to 365.8
-     - 55.3
+     - 324.9
+     - 280.9 to 332.6
+     - 51.7
    * - TT
-     - 263.6
-     - 225.1 to 272.6
+     - 244.0
+     - 209.6 to 257.2
      - 47.5
    * - FF
-     - 206.3
-     - 175.9 to 227.2
-     - 51.2
+     - 199.1
+     - 169.8 to 214.9
+     - 45.1
 
-The earliest effective arrival is a flop at every corner, and the latest is a flop at SS and the engine's ``fakeram7_64x256`` at TT and FF.
+The earliest effective arrival is a flop at every corner, and the latest is a ``fakeregfile_128x64`` at every corner.
 Hold between the memories and their neighbouring flops is closest at FF:
 
-.. list-table:: Worst hold slack beside the memories, func and shift, run30 (ps)
+.. list-table:: Worst hold slack beside the memories, func and shift, run39 (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -280,39 +280,39 @@ Hold between the memories and their neighbouring flops is closest at FF:
      - out of, TT
      - out of, FF
    * - ``fakeregfile_64x64``
-     - 47.3
-     - 26.3
-     - 12.6
-     - 92.5
-     - 104.7
-     - 113.9
+     - 63.0
+     - 32.6
+     - 13.4
+     - 91.5
+     - 112.6
+     - 123.0
    * - ``fakeregfile_128x64``
-     - 72.9
-     - 38.4
-     - 15.9
-     - 100.0
-     - 114.3
-     - 123.5
+     - 70.9
+     - 36.9
+     - 15.6
+     - 100.7
+     - 118.2
+     - 129.6
    * - ``fakeram7_64x256``
-     - 72.7
-     - 36.1
-     - 15.4
-     - 95.8
-     - 119.4
-     - 133.8
+     - 100.4
+     - 55.8
+     - 30.3
+     - 77.6
+     - 102.4
+     - 116.8
    * - ``fakeram7_256x32``
-     - 96.1
-     - 50.7
-     - 24.1
-     - 98.9
+     - 96.0
+     - 51.0
+     - 23.9
+     - 97.4
      - 121.0
-     - 133.7
+     - 133.3
 
-Behind 2,190 clock gates lie 20,566 of the flops (plan, section Clock gating).
+Behind 2,151 clock gates lie 20,566 of the flops (plan, section Clock gating).
 Each gate drives its flops directly or through one buffer, and the tree balances the gated flops with the free ones, so the flops' figures above include them.
 The gates' own clock pins and the delay from each gate to its flops are:
 
-.. list-table:: Clock gates of ``clk_core``, func and shift, run30
+.. list-table:: Clock gates of ``clk_core``, func and shift, run39
    :header-rows: 1
    :widths: 10 30 12 12 12 12 12
 
@@ -325,52 +325,52 @@ The gates' own clock pins and the delay from each gate to its flops are:
      - spread (ps)
    * - SS
      - gate clock pins
-     - 2,190
-     - 222.9
-     - 300.1
-     - 331.7
-     - 108.8
+     - 2,151
+     - 224.8
+     - 265.5
+     - 302.5
+     - 77.7
    * - SS
      - gate to flop
      - 20,566
-     - 17.6
-     - 32.1
-     - 118.0
-     - 100.4
+     - 15.9
+     - 31.8
+     - 80.6
+     - 64.7
    * - TT
      - gate clock pins
-     - 2,190
-     - 163.9
-     - 218.8
-     - 238.6
-     - 74.6
+     - 2,151
+     - 169.1
+     - 200.2
+     - 227.7
+     - 58.6
    * - TT
      - gate to flop
      - 20,566
-     - 12.2
+     - 11.3
      - 22.7
-     - 81.0
-     - 68.8
+     - 58.2
+     - 46.8
    * - FF
      - gate clock pins
-     - 2,190
-     - 130.7
-     - 172.8
-     - 186.8
-     - 56.0
+     - 2,151
+     - 138.7
+     - 164.1
+     - 186.3
+     - 47.6
    * - FF
      - gate to flop
      - 20,566
-     - 9.1
-     - 17.4
-     - 59.9
-     - 50.8
+     - 8.7
+     - 17.5
+     - 45.7
+     - 37.1
 
 A gate's enable is timed as a setup and hold check at the gate, in both modes at SS and FF.
 
-``clk_fab`` (2.0 ns) is asynchronous to ``clk_core``. Its own small tree reaches the 99 flops of the AHB-Lite slave, the fabric side of the crossing and the fabric reset synchronizers, and no memory. The specification sets no limit on it.
+``clk_fab`` (2.0 ns) is asynchronous to ``clk_core``. Its own small tree reaches the 99 flops of the AHB-Lite slave, the fabric side of the crossing and the fabric reset synchronizers, three spare flops, and no memory. The specification sets no limit on it.
 
-.. list-table:: ``clk_fab`` insertion and skew, func and shift, run30
+.. list-table:: ``clk_fab`` insertion and skew, func and shift, run39
    :header-rows: 1
    :widths: 16 16 17 17 17 17
 
@@ -381,29 +381,29 @@ A gate's enable is timed as a setup and hold check at the gate, in both modes at
      - latest (ps)
      - skew (ps)
    * - SS
-     - 99
-     - 66.9
-     - 67.4
-     - 68.2
-     - 1.3
+     - 102
+     - 69.1
+     - 70.2
+     - 71.6
+     - 2.5
    * - TT
-     - 99
-     - 49.3
-     - 49.9
-     - 50.7
-     - 1.4
+     - 102
+     - 51.7
+     - 52.5
+     - 53.7
+     - 2.0
    * - FF
-     - 99
-     - 39.1
-     - 39.8
-     - 40.6
-     - 1.5
+     - 102
+     - 41.4
+     - 42.4
+     - 43.4
+     - 2.1
 
 The timing views state the ``clk_core`` latency from an ideal edge at the port, since the chip tree drives the pin, with the early arrival at the earliest pin and the late arrival at the latest.
 Unlike the clock report above, no driver stands on the port, and the earliest pin takes the early derate and the latest the late one.
-The earliest pins are memory clock pins (the engine's request memory and an egress bank). The Liberty models carry the latency as clock tree path arcs by input slew, so the chip tree can take the pin as one sink.
+The earliest pin is a memory clock pin, the engine's group memory. The Liberty models carry the latency as clock tree path arcs by input slew, so the chip tree can take the pin as one sink.
 
-.. list-table:: ``clk_core`` root-to-pin latency in the timing views of run30, rising edge (falling in brackets)
+.. list-table:: ``clk_core`` root-to-pin latency in the timing views of run39, rising edge (falling in brackets)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -411,14 +411,14 @@ The earliest pins are memory clock pins (the engine's request memory and an egre
      - earliest pin (ps)
      - latest pin (ps)
    * - SS
-     - 235.7 (229.7)
-     - 362.5 (372.1)
+     - 192.9 (199.6)
+     - 323.6 (338.9)
    * - TT
-     - 171.2 (167.5)
-     - 265.5 (273.3)
+     - 147.0 (152.4)
+     - 246.3 (258.2)
    * - FF
-     - 132.1 (131.6)
-     - 210.2 (217.6)
+     - 121.2 (125.9)
+     - 203.5 (213.1)
 
 Both clocks must run whenever a reset pin is low. In scan shift both run at 10 ns.
 
@@ -430,7 +430,7 @@ Resets
 * Each pin must be low for at least 640 ps, alone or together with the other. The release order is free.
 * The fabric reset ends on the second or third rising edge of ``clk_fab`` after ``rst_fab_n`` rises, by the phase of the two clocks. The AHB-Lite master that shares ``rst_fab_n`` must present IDLE while it is low and start its first transfer after the third edge.
 * A fabric reset alone leaves traffic, maps, path OAM and the engine running. A core reset alone leaves the fabric registers readable.
-* Release is timed from each pin to its synchronizers by a maximum delay with no hold check. It counts the pin's budget (320 ps for ``rst_core_n``, 1.0 ns for ``rst_fab_n``) from the registers' mean clock arrival and takes no latency at the capture, so the wire inside gets one core period less that arrival: about 310 ps from ``rst_core_n`` and 570 ps from ``rst_fab_n`` at SS, and run30 keeps 135.8 ps of slack on the tighter one. The timing models can't state such a bound (section Known limits), so the chip must time the release up to the pins, within these budgets.
+* Release is timed from each pin to its synchronizers by a maximum delay with no hold check. It counts the pin's budget (320 ps for ``rst_core_n``, 1.0 ns for ``rst_fab_n``) from the registers' mean clock arrival and takes no latency at the capture, so the wire inside gets one core period less that arrival: about 310 ps from ``rst_core_n`` and 570 ps from ``rst_fab_n`` at SS, and run39 keeps 145.6 ps of slack on the tighter one. The timing models can't state such a bound (section Known limits), so the chip must time the release up to the pins, within these budgets.
 
 After a core reset, software brings the block up in this order:
 
@@ -444,7 +444,7 @@ Supply
 VDD and VSS come in on vertical M9 straps that run over the whole height of the block, and the chip grid connects to them there.
 M8 and M9 carry only the supply, and every signal stays on M1 to M7.
 The block is placed so that the chip's 43.2 um bump grid is centred on it, with VDD and VSS alternating as on a checkerboard. That gives it 18 VDD and 17 VSS bumps of 16 um, and each feeds every M9 strap of its own net that lies wholly under its pad.
-With those bumps as the sources, sign-off reads a worst static drop of 1.29% (9.0 mV) at the workload's 122.0 mW in signoff8 (1.29% at 154.3 mW in release 1.0).
+With those bumps as the sources, sign-off reads a worst static drop of 1.12% (7.9 mV) at the workload's 123.4 mW in signoff11 (1.29% in releases 1.0 and 1.1).
 
 The block takes the whole static IR-drop limit of the specification (2% per rail), measured from its M9 straps.
 The chip grid's own drop above the straps adds to it, so the two levels have to share the limit out between them.
@@ -453,7 +453,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the routed database into one folder, ``build/psw/views``.
-They are built, not kept in the repository. The release's are those of flow run run30.
+They are built, not kept in the repository. The release's are those of flow run run39.
 
 .. list-table::
    :header-rows: 1
@@ -481,24 +481,33 @@ They are built, not kept in the repository. The release's are those of flow run 
 Two checks run on the views, and each fails on a bad input of its own from tests/cases:
 
 * Both SDC files are read back on the netlist alone, with the cells at TT, and must source nothing, read without error, match an object with every query and define both clocks.
-* ``make abstract_check`` times the abstract LEF and the model of each corner as a black box in a small wrapper, with the functional constraints' budgets, and compares it port group by port group with the flat routed netlist and its SPEF at SS and FF. The worst input-to-register and register-to-output setup and hold slack of each group, and the earliest and latest ``clk_core`` and ``clk_fab`` latency, must agree within 5 ps. That tolerance covers the lumped load that the clock port's driver sees in the wrapper against the extracted port net (1.4 to 1.9 ps) and the models' interpolation between table points (up to about 2 ps). In run30 the largest difference is 4.3 ps (egress outputs, setup at SS). The reset pins are timed in both but not compared (section Known limits).
+* ``make abstract_check`` times the abstract LEF and the model of each corner as a black box in a small wrapper, with the functional constraints' budgets, and compares it port group by port group with the flat routed netlist and its SPEF at SS and FF. The worst input-to-register and register-to-output setup and hold slack of each group, and the earliest and latest ``clk_core`` and ``clk_fab`` latency, must agree within 5 ps. That tolerance covers the lumped load that the clock port's driver sees in the wrapper against the extracted port net (1.4 to 1.9 ps) and the models' interpolation between table points (up to about 2 ps). In run39 the largest difference is 2.5 ps (scan inputs, hold at SS). The reset pins are timed in both but not compared (section Known limits).
 
 Scan
 ----
 
 The block has full scan with 17 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 10 ns (100 MHz) on both clocks with ``scan_en`` high.
-Chains 0 to 15 are on ``clk_core`` and chain 16 on ``clk_fab``. They are stitched by location and cut to equal lengths: 2,287 or 2,288 flops on each core chain and 95 on the fabric chain in run30.
+Chains 0 to 15 are on ``clk_core`` and chain 16 on ``clk_fab``. They are stitched by location and cut to equal lengths: 2,307 or 2,308 flops on each core chain and 98 on the fabric chain in run39, the spare flops included.
 The kit's scan flop has only an inverting output, so chains 0, 5, 10 and 16 give their input inverted and the others as sent.
 
 * ``scan_en`` high selects the scan input of every flop and opens every clock gate (240 ICGs, whose SE pin is ``scan_en``). It is held low in functional mode.
 * Of the 36,710 flops, the 10 of the five reset synchronizers are not on a chain, since the kit's scan flop has no asynchronous reset. Both reset pins are held high during scan test, because a low pin resets its domain in every capture cycle.
 * In the RTL the scan outputs are tied low. The chains exist only in the netlist.
-* ``make scan_flush`` shifts a stream through every chain of the routed netlist and checks each ``scan_out`` against the chain length and inversion traced from the netlist. All 17 chains pass in run30, with every clock gate's test enable on ``scan_en``.
+* ``make scan_flush`` shifts a stream through every chain of the routed netlist and checks each ``scan_out`` against the chain length and inversion traced from the netlist. All 17 chains pass in run39, with every clock gate's test enable on ``scan_en`` and every spare flop in its chain.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+The base layers hold 321 islands of spare cells, named ``spare_rRR_cCC_KIND`` (plan, section Spare cells).
+Their inputs are tied within the island and their outputs are open, and their 321 flops are sinks of the running clock and sit in the scan chains, so they change nothing at the ports and draw about 1.0 mW of the workload power.
+A functional fix after the base layers are committed is made in metal alone by the ECO stage (Purine-PSW metal-only ECOs), which keeps every other net's wires, and is judged by a sign-off configuration of its own.
+The block's abstract and timing views are then written again from the fixed database, and the chip must take the new ones.
+A fix that changes metal near the clock tree can move the port budgets' reference register by about a ps, so the chip should expect the port slack of a fixed block to move by that much.
 
 Known limits
 ------------
 
-* The kit gives the memories a typical timing view only. We use it at SS and FF with a 10% derate, so every figure that passes through a memory is an estimate: the Liberty arcs that start or end at a memory, setup and hold at the memory pins, and the latency and skew counted with the memories' internal clock arrivals. The internal arrivals (40 ps for ``fakeregfile_64x64``, 45 ps for ``fakeregfile_128x64``, 70 ps for ``fakeram7_64x256`` and 50 ps for ``fakeram7_256x32``) are the figures that the tree was balanced to. When real memory views exist, the chip must time again every path into and out of the memories at SS and FF (the tightest is +12.6 ps of hold into a ``fakeregfile_64x64`` at FF in run30), check the internal arrivals against the ones above, and take the block's timing models anew from the routed netlist.
-* The reset pins are bounded by a maximum delay that counts no latency at the capture. A timing model can't state that: its arcs end at the synchronizers' clock with the latency inside, so the SS model of run30 reads 349.4 ps of slack from the reset pins where the flat block reads 135.8 ps. The chip must keep the release within the budgets of section Resets.
+* The kit gives the memories a typical timing view only. We use it at SS and FF with a 10% derate, so every figure that passes through a memory is an estimate: the Liberty arcs that start or end at a memory, setup and hold at the memory pins, and the latency and skew counted with the memories' internal clock arrivals. The internal arrivals (40 ps for ``fakeregfile_64x64``, 45 ps for ``fakeregfile_128x64``, 70 ps for ``fakeram7_64x256`` and 50 ps for ``fakeram7_256x32``) are the figures that the tree was balanced to. When real memory views exist, the chip must time again every path into and out of the memories at SS and FF (the tightest is +13.4 ps of hold into a ``fakeregfile_64x64`` at FF in run39), check the internal arrivals against the ones above, and take the block's timing models anew from the routed netlist.
+* The reset pins are bounded by a maximum delay that counts no latency at the capture. A timing model can't state that: its arcs end at the synchronizers' clock with the latency inside, so the SS model of run39 reads 371.9 ps of slack from the reset pins where the flat block reads 145.6 ps. The chip must keep the release within the budgets of section Resets.
 * The block's own output slack includes reconvergence credit between each output register and the register that the budgets count from, since both hang on the block's tree (up to 27 ps on ``egr_block`` at SS in run19). The models leave that credit out, as a chip path gets none, and the abstract check compares them with the flat block without it.
 * The SDC files of the hand-off name a reference register inside the block for the port budgets, so a chip SDC takes the budgets from the port timing table above, not from these files.

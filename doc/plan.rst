@@ -999,7 +999,7 @@ The tree builder takes BUFx16f for the root and its upper levels, beside BUFx4 t
 After the tree, the clock stage sizes each leaf driver (a leaf buffer or a gate) by the mean arrival of its flops at SS on placement estimates, for up to six rounds.
 A driver whose flops arrive more than 8 ps after the mean register arrival becomes one size larger (its own driver, where it is the largest size), and one whose flops arrive more than 10 ps before the mean becomes one size smaller.
 A driver that is early at its smallest size gets a buffer in front of it, but only on a net that reaches the root through buffers alone, so that no gate has two buffer levels between it and its flops.
-With the spare flops in the tree this brought insertion at SS from 384.8 to 334.3 ps and skew from 65.1 to 54.4 ps (run record spares1).
+With the spare flops in the tree this brought insertion at SS from 384.8 to 324.9 ps and skew from 65.1 to 51.7 ps (run39, run record spares1).
 
 ``clk_fab`` has its own small tree for the slave, the crossing's fabric side and the reset synchronizers.
 The two clocks are asynchronous, and the paths between them are bounded as stated in section Configuration and crossings.
@@ -1250,12 +1250,12 @@ Each island holds one set, in two rows, with a tie cell for each row that holds 
      - LVT
      - one for each row. One tie for all 29 inputs would load it with about 30 fF, over the 23 fF limit
 
-The gates of an island are SLVT where the engine has more cells within 10 um of it than any other unit, since the engine's critical paths are the ones that use SLVT. The choice is made after the first global placement, by the same unit patterns as the unit map. In run37 it made 70 of the 321 islands SLVT.
+The gates of an island are SLVT where the engine has more cells within 10 um of it than any other unit, since the engine's critical paths are the ones that use SLVT. The choice is made after the first global placement, by the same unit patterns as the unit map. In run39 it made 70 of the 321 islands SLVT.
 A set is 14 cells and 1.81 um2.
 
 Every spare input is tied through its row's tie cell, never to a rail, so that a fix cuts and adds metal only. Gate outputs are left open.
 The spare flop is a sink of the running clock from the start: its clock pin is on ``clk_core`` in the netlist, so the tree builder hangs it on a leaf that no gate drives and balances it like any flop. Its scan enable is on ``scan_en`` and the stitch puts it into a chain by location, so only its data input is tied.
-An island with 8 or more cells of the AHB-Lite slave within 10 um takes a ``clk_fab`` flop instead, on that domain's chain (three islands in run37).
+An island with 8 or more cells of the AHB-Lite slave within 10 um takes a ``clk_fab`` flop instead, on that domain's chain (three islands in run39).
 The spare gates, tie cells and tie nets are don't-touch from the floorplan on, so repair, the tree stage and the ECO stage leave them alone. The flops are don't-touch too, except while the tree builder rewires the sinks' clock pins.
 
 Grid and reach

@@ -387,4 +387,14 @@ Area is the standard-cell area with the memories, from the placer.
      - none
      - 0
      - 36,583
-     - signoff10, signoff11 (release 1.2)
+     - spares1.rst, signoff10 (stopped: a scan port without a buffer)
+   * - run39
+     - abebe60, clean clone; spare flops held after the port buffers
+     - final (ECO)
+     - +12.1
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 36,475
+     - spares1.rst, signoff11, signoff12 (release 1.2)

@@ -83,6 +83,12 @@ After the tree, the clock stage now sizes each leaf driver by the mean arrival o
      - 54.4 / 46.7 / 42.1
      - 1
      - +12.9
+   * - run39
+     - spare flops held after the port buffers, clean clone (commit abebe60)
+     - 324.9
+     - 51.7 at SS
+     - 1
+     - +12.1
 
 The placement estimates moved by several ps from round to round, so sizing alone left the extremes within a few ps of both limits (run32 to run34).
 In run33 a buffer went in front of a leaf buffer that a gate drives, which put two levels between that gate and its flops. The balance now adds such buffers only on nets that reach the root through buffers alone.
@@ -91,7 +97,18 @@ On global-route estimates (run35) the register arrivals read 344 to 411 ps again
 The cause was the tree's own depth. BUFx16f at the root and among the builder's buffers (run36) took the builder's latency to 306.0 to 330.4 ps, about 26 ps earlier at every sink, and after the leaf balance the registers spread 291.8 to 334.3 ps in run37.
 Skew is now set by two ingress copy-1 memories, whose clock pins arrive 27.7 ps after their aim because no tree net near them is early enough. Their effective arrival of 346.2 ps is the latest of all sinks, and the registers alone spread 42.5 ps.
 
-run37 and its clean clone run38 carry these settings.
+Sign-off of run38, the clean clone of run37's commit (signoff10, stopped after 46 minutes), failed one item:
+
+::
+
+    FAIL  electrical   12 of 13 items passed, 1316 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[15]
+
+Chain 15 ended on a spare flop, which placement held as don't-touch before it buffered the ports, so ``scan_out[15]`` kept no buffer.
+Placement now holds the spare flops once the ports have their buffers.
+Everything else that signoff10 reached had passed: slack in 42 of 42 items, structure, crossings, equivalence, the bench, LVS, grid, placement and power. It was stopped so that the fixed build could take its place.
+
+run39, the clean clone of commit abebe60, carries these settings: insertion 324.9 ps and skew 51.7 ps at SS (registers alone 44.1 ps), and WNS +12.1 ps.
 
 Sign-off's structure check
 --------------------------
