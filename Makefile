@@ -5,7 +5,9 @@ export THREADS INTERNAL_SLOTS
 
 include tools/flow.mk
 
-RTL := rtl/psw_pkg.sv $(filter-out rtl/psw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# A metal-only ECO synthesizes a patched copy of the RTL (RTL_DIR).
+RTL_DIR ?= rtl
+RTL := $(RTL_DIR)/psw_pkg.sv $(filter-out $(RTL_DIR)/psw_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := flow/setup.tcl $(SDC)
 LOGS := $(BUILD)/logs
@@ -17,6 +19,7 @@ REPORTS := $(BUILD)/reports
 .PHONY: early ci measure clock_report paths views gate_enables_case
 .PHONY: scan_flush four_state_reset unit_map abstract_check power_record power_record_case
 .PHONY: signoff release full_signoff bumps clean FORCE
+.PHONY: metal_eco metal_eco_case eco_trial eco_trial_signoff
 all: final
 
 synth: $(BUILD)/synth/psw.v
@@ -230,6 +233,91 @@ equiv_fault: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(BUILD)/equiv_fault
 	$(call equiv_case,synth,$(BUILD)/synth/psw.v,ahb_hreadyout,$(BUILD)/final/psw.v,$(BUILD)/equiv_fault/synth.v,1)
 	$(call equiv_case,final,$(BUILD)/final/psw.v,egr_block[5],$(BUILD)/equiv_fault/final.v,$(BUILD)/synth/psw.v,0)
+
+# METAL-ONLY ECO
+# A change list applied to a released build (ECO_START) with spare cells and new metal alone,
+# into a folder of its own (ECO_OUT), with the final views, the hold repair and a report. The
+# release is built first by make final, and no release target runs an ECO.
+ECO_START ?= $(BUILD)
+METAL_ECO = LAYOUT="$(LAYOUT)" sh flow/metal_eco.sh
+metal_eco:
+	@if [ -z "$(ECO_CHANGES)" ] || [ -z "$(ECO_OUT)" ]; then echo "metal_eco needs ECO_CHANGES and ECO_OUT"; exit 1; fi
+	@test -f $(ECO_START)/final.odb || { echo "$(ECO_START) holds no released database: run make final"; exit 1; }
+	$(METAL_ECO) $(ECO_START) $(ECO_CHANGES) $(ECO_OUT)
+	@tail -n 1 $(ECO_OUT)/reports/compare.rpt
+
+# The stage must refuse each faulty list of tests/cases/metal_eco with the message that its
+# first line gives, and write nothing. The list that takes a spare in use runs on the trial's
+# database, where the trial holds that spare. The wire and cell check must also fail on a copy
+# of the trial's DEF with a moved cell and a cut wire. Both need make eco_trial first.
+METAL_ECO_CASES := $(sort $(wildcard tests/cases/metal_eco/*.txt))
+metal_eco_case:
+	@mkdir -p $(TRIAL_BUILD)/refusals
+	@for case in $(METAL_ECO_CASES); do \
+	  name=$$(basename $$case .txt); out=$(TRIAL_BUILD)/refusals/$$name; rm -rf $$out; mkdir -p $$out; \
+	  expect=$$(sed -n '1s/^# refused: //p' $$case); \
+	  start=$(ECO_START); if grep -q '^# start: trial' $$case; then start=$(TRIAL_BUILD); fi; \
+	  if START=$$start/final.odb CHANGES=$$case OUT=$$out REPORT=$$out/route.rpt DRC_REPORT=$$out/drc.rpt \
+	      $(LAYOUT) flow/metal_eco.tcl > $$out/log 2>&1; then \
+	    echo "the stage took the faulty list $$case"; exit 1; \
+	  elif [ -z "$$expect" ] || ! grep -F "REFUSED" $$out/log | grep -qF -- "$$expect"; then \
+	    tail -5 $$out/log; echo "the stage failed on $$case without the refusal '$$expect'"; exit 1; \
+	  elif [ -e $$out/final.odb ] || [ -e $$out/final ]; then \
+	    echo "the stage wrote views for the refused list $$case"; exit 1; \
+	  else grep -h "^REFUSED" $$out/log; fi; \
+	done; echo "the stage refused the $(words $(METAL_ECO_CASES)) faulty lists of tests/cases, as it must"
+	python3 tests/cases/metal_eco_plant.py $(TRIAL_BUILD)/final/psw.def $(TRIAL_BUILD)/changes_applied.txt \
+	  $(TRIAL_BUILD)/refusals/planted.def
+	@if python3 flow/metal_eco_compare.py $(ECO_START)/final/psw.def $(TRIAL_BUILD)/refusals/planted.def \
+	    $(TRIAL_BUILD)/changes_applied.txt --report $(TRIAL_BUILD)/refusals/planted.rpt > $(TRIAL_BUILD)/refusals/planted.log 2>&1; then \
+	  echo "the wire check passed the moved cell and cut wire of tests/cases"; exit 1; \
+	elif ! grep -q '^FAIL 1 cells moved' $(TRIAL_BUILD)/refusals/planted.log || \
+	    ! grep -q '^FAIL 1 nets outside the change list have other wires' $(TRIAL_BUILD)/refusals/planted.log; then \
+	  tail -5 $(TRIAL_BUILD)/refusals/planted.log; echo "the wire check did not judge both faults of tests/cases"; exit 1; \
+	else grep '^FAIL' $(TRIAL_BUILD)/refusals/planted.log; echo "the wire check failed on both faults, as it must"; fi
+
+# THE TRIAL CHANGE
+# The patch goes into a copy of rtl/ in the trial's folder, which is synthesized again as make
+# synth does. The change list makes the same change on the released database with spares.
+TRIAL := tests/cases/eco_trial
+TRIAL_BUILD := build/eco_trial
+eco_trial:
+	@test -f $(ECO_START)/final.odb || { echo "$(ECO_START) holds no released database: run make final"; exit 1; }
+	@rm -rf $(TRIAL_BUILD)/rtl
+	@mkdir -p $(TRIAL_BUILD)
+	cp -r rtl $(TRIAL_BUILD)/rtl
+	patch -p1 -d $(TRIAL_BUILD) < $(TRIAL)/rtl.patch
+	sed 's#"rtl/#"$(TRIAL_BUILD)/rtl/#' design.json > $(TRIAL_BUILD)/design.json
+	$(MAKE) --no-print-directory synth BUILD=$(TRIAL_BUILD) RTL_DIR=$(TRIAL_BUILD)/rtl
+	$(MAKE) --no-print-directory $(foreach memory,$(MEMORIES),$(TRIAL_BUILD)/macros/$(memory).lib) BUILD=$(TRIAL_BUILD)
+	$(METAL_ECO) $(ECO_START) $(TRIAL)/changes.txt $(TRIAL_BUILD)
+	@tail -n 1 $(TRIAL_BUILD)/reports/compare.rpt
+	@status=0; \
+	  for part in check_gating clock_report; do \
+	    $(MAKE) --no-print-directory -o $(TRIAL_BUILD)/final/psw.def $$part BUILD=$(TRIAL_BUILD) || status=1; \
+	  done; \
+	  for report in clock_func clock_shift; do \
+	    if [ -f $(ECO_START)/reports/$$report.rpt ]; then \
+	      echo "== $$report against the start"; diff $(ECO_START)/reports/$$report.rpt $(TRIAL_BUILD)/reports/$$report.rpt || true; \
+	    fi; \
+	  done; \
+	  exit $$status
+
+# The trial's own sign-off, with its frozen start and goals. TRIAL_SIGNOFF_FLAGS=-D start=FOLDER
+# takes another released build as the start.
+TRIAL_CHECKS := frozen,equiv,rtl,structure,timing,routing,drc,lvs
+TRIAL_SIGNOFF_FLAGS ?=
+eco_trial_signoff:
+	@mkdir -p $(TRIAL_BUILD)/logs
+	@start=$$(date +%s); status=0; \
+	  signoff run $(TRIAL)/psw_eco_trial.toml -j $(SIGNOFF_JOBS) --only $(TRIAL_CHECKS) $(TRIAL_SIGNOFF_FLAGS) --out build/signoff/eco_trial \
+	    > $(TRIAL_BUILD)/logs/signoff.log 2>&1 || status=$$?; \
+	  verdict=$$(tail -n 1 $(TRIAL_BUILD)/logs/signoff.log); \
+	  echo "eco_trial_signoff $$(( $$(date +%s) - start )) s, exit $$status, $$verdict"; \
+	  case "$$status $$verdict" in \
+	    "0 SIGNOFF PARTIAL"*) ;; \
+	    *) tail -n 40 $(TRIAL_BUILD)/logs/signoff.log; exit 1 ;; \
+	  esac
 
 # SIGN-OFF IN CI
 # A verdict of PARTIAL or OPEN passes, FAIL or ERROR fails.

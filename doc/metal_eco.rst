@@ -1,0 +1,113 @@
+Metal-only ECOs
+===============
+
+From release 1.2 the layout carries islands of spare cells, so that a functional fix found after the base layers are committed can be made in metal alone.
+A fix is a change list applied by a scripted stage to a released build.
+The stage connects spare cells into the logic, routes only the nets that the list touches, and writes the same final views as the release.
+It never places, moves, resizes or removes a cell, and every net outside the list keeps its wires.
+The RTL of the fix is a patch that make applies to a copy of ``rtl/``, which is synthesized again as ``make synth`` does, and the fix is judged by a sign-off configuration of its own with the release's limits, a ``[frozen]`` table and its own goals.
+
+Running the stage
+-----------------
+
+``make metal_eco ECO_CHANGES=LIST ECO_OUT=FOLDER`` applies a list to the build given by ``ECO_START`` (``build/psw`` by default), which ``make final`` must have built.
+No release target runs it.
+The output folder is laid out as a build: ``final.odb``, ``final/psw.{def,v,spef,sdc,gds}``, ``reports/`` and ``logs/``, so the project's own checks can be pointed at it with ``BUILD=FOLDER``.
+
+The steps are in ``flow/metal_eco.sh``:
+
+1. Slack through every pin of the list on the start database, in both modes (``reports/timing_before_*.rpt``).
+2. ``flow/metal_eco.tcl`` checks the whole list against the start database, applies it, routes the touched nets and writes the views.
+3. ``flow/metal_eco_timing.tcl`` times the result in each mode, with setup at SS and hold at FF, and fails on negative setup through the change.
+   Every end that a touched path reaches under 10 ps of hold gets the nearest free spare delay cell, or a buffer where the setup slack at the end is short, as new lines of the list (``hold_changes.txt``).
+   The next round applies the list and these lines to the start database again, up to three rounds.
+4. The GDS is merged as for the release.
+5. ``flow/metal_eco_compare.py`` compares the start's DEF with the new one.
+
+``reports/metal_eco.rpt`` gathers the spares taken with their distances to the pins that they serve, the nets routed again with their lengths, the slack through each pin before and after, the comparison's verdict and the run time of each step.
+
+Change list
+-----------
+
+One change a line.
+Everything after ``#`` is a comment, and blank lines are ignored.
+Cells and pins are named as in timing reports, without escapes (``u_maps.write_valid$_SDFF_PP0_/D``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - line
+     - meaning
+   * - ``take SPARE``
+     - takes a free spare cell (``spare_rRR_cCC_KIND``) for use by the lines below it
+   * - ``net NAME``
+     - a new net
+   * - ``disconnect INSTANCE/PIN``
+     - takes the pin off its net
+   * - ``connect INSTANCE/PIN NET``
+     - puts an open pin on a net; a net written as ``INSTANCE/PIN`` is the net of that pin in the start database
+
+A pin must be disconnected before it is connected elsewhere, including a spare's input on its tie net.
+The stage refuses the whole list, before it changes anything, when:
+
+* a cell or pin does not exist, or a taken cell is not a spare;
+* a spare is already in use, that is, a gate input or the flop's data input is no longer on one of its island's tie nets, or a gate output drives a net;
+* a spare's pin is used without a ``take`` line, or a spare is taken twice;
+* a line would add, place, move, resize, swap or remove a cell (``add``, ``place``, ``move``, ``resize``, ``swap``, ``remove``);
+* a pin or net of the list is on a clock net or a supply net;
+* a taken spare keeps an input open, or a touched net would have other than one driver and at least one load.
+
+Spare cells and their tie nets are ``dont_touch``.
+The stage lifts the mark from each cell and net of the list while it edits them, and sets it again before routing.
+
+Keeping the other wires
+-----------------------
+
+The router loads the wires that are already in the design and may move them to make way, the clock tree's too.
+On the routed database of release 1.1 (run29), 20 pairs of two-pin nets near the clock root swapped their loads, and one neighbouring net that no change touched came back with other wires.
+The stage therefore holds every net outside the list during the route.
+Each such net is made special for the route, every shape of its wire becomes a special wire, and its own wire is put aside.
+The touched nets lose their wires, global routing runs incrementally (``global_route -start_incremental`` before the edits, ``-end_incremental`` after) and detailed routing follows.
+The held nets then get their own wires back and lose the special wires.
+The same swap of loads held this way left every other net as it was, with no router DRC violation.
+
+The routed area is checked again with every net in its own wires: ``drt::check_drc`` over the box of the touched nets with 5 um around it, ``check_antennas``, and a wire on every touched net that has pins.
+Any violation fails the stage.
+
+``flow/metal_eco_compare.py`` then proves the rest from the two DEF files, independently of the router session:
+
+* the same cells with the same masters, places and orientations;
+* the same port pins and the same supply wiring;
+* every net whose pins or wires differ is a net of the list, as applied with its hold repair, where the nets of a list are those named in it and those that its pins were on at the start;
+* every touched net with pins has wires.
+
+Wires are compared as pieces (wire segments, vias and patches), so that a net whose paths the writer orders differently still compares equal.
+The count of nets with other wires is the figure that the fix's sign-off bounds as ``nets_rerouted``.
+``make metal_eco_case`` shows that the comparison fails on a copy of the trial's DEF with one cell moved by a site and one wire piece of an untouched net removed, and that the stage refuses each faulty list in ``tests/cases/metal_eco``.
+
+Trial change
+------------
+
+The trial in ``tests/cases/eco_trial`` shows the stage on the 1.2 database before any real fix needs it.
+It is not released.
+It holds the RTL patch, the change list and the sign-off configuration, and ``make eco_trial`` runs the patch, the synthesis of the patched copy, the stage, the gating check and the clock report in ``build/eco_trial``.
+``make eco_trial_signoff`` runs its sign-off.
+
+The patch makes two changes in the maps unit:
+
+* A term in a control condition. ``write_valid`` of the shadow write register is also held low while a commit is armed, so that the copy never takes a map in the middle of a change.
+  On run39 the path into ``write_valid`` had 148.2 ps of setup slack at SS, 47 ps above the worst path of the maps' commit logic (100.9 ps) and 117 ps above the maps unit's worst, which is the lookup's read word (30.8 ps).
+  Two spare gates make it: a NAND2 of the old D and the QN of ``commit_armed``, and an inverter into D.
+* An added register stage into a clock gate's enable. Port 0's ingress map loads active groups 0 and 1, which hold the first shadow block, in the cycle after a write into that block.
+  The write is registered in ``follow_write`` on the running clock, and the copy gates' enable becomes ``copy_enable || follow_write``.
+  A spare flop holds ``follow_write``, with its D on the shadow block's gate enable and its clock on its own free-running leaf, and a spare NAND2 of the two QN outputs drives the enables of the five gates of groups 0 and 1 (the two gates of the RTL and the tree builder's three copies), which leave the release's enable net that the port's other groups keep.
+  This is the first way that the plan allows for a term into a gate's enable: a flop on the running clock, with the extra cycle in the RTL.
+
+Sign-off of a fix
+-----------------
+
+``tests/cases/eco_trial/psw_eco_trial.toml`` includes the release's limits and bumps and repeats its modes, macros, scan and crossing entries.
+Its files are the patched netlist and the stage's views, its design file is the patched copy's, written into the build by ``make eco_trial``, and its ``[frozen]`` table keeps the base layers, pins, outline and ports of the start.
+Its goals allow no cell added, removed, moved or resized, and no more nets routed again than the list touches.
+A real fix follows the same pattern, with its patch in ``eco/``.

@@ -1,0 +1,158 @@
+source flow/setup.tcl
+open_stage $::env(DATABASE) 1
+read_spef $::env(SPEF)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+set report [open $::env(REPORT) w]
+proc emit {text} {
+  puts $text
+  puts $::report $text
+}
+
+# Hold keeps the margin of the release's own ECO stage, unless HOLD_MARGIN gives another.
+set hold_margin 10
+if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} { set hold_margin $::env(HOLD_MARGIN) }
+
+# PINS OF THE CHANGE LIST
+set pins {}
+foreach file $::env(CHANGES) {
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {[lindex $words 0] in {connect disconnect} && [lsearch -exact $pins [lindex $words 1]] < 0} {
+      lappend pins [lindex $words 1]
+    }
+  }
+  close $channel
+}
+
+# SLACK THROUGH EACH PIN
+# Setup is worst at the slow corner and hold at the fast one. A pin that no timed path
+# passes, such as a spare input on its tie net, shows a dash. With BEFORE, the figures of the
+# start database stand beside them.
+proc slack_text {value} { expr {$value eq "" || abs($value) > 1e6 ? "-" : [format %.1f $value]} }
+set before [dict create]
+if {[info exists ::env(BEFORE)] && $::env(BEFORE) ne ""} {
+  set channel [open $::env(BEFORE)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^  (\S+/\S+)\s+(\S+)\s+(\S+)\s*$} $line -> name setup hold]} { dict set before $name [list $setup $hold] }
+  }
+  close $channel
+}
+emit "Slack through the pins of the change list in mode $mode, [file tail $::env(DATABASE)] with [file tail $::env(SPEF)], ps"
+if {[dict size $before] > 0} {
+  emit [format "  %-70s %17s %17s" pin "setup before/after" "hold before/after"]
+} else {
+  emit [format "  %-70s %8s %8s" pin setup hold]
+}
+set worst_setup ""
+foreach name $pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set setup ""
+    set hold ""
+  } else {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {abs($setup) < 1e6 && ($worst_setup eq "" || $setup < $worst_setup)} { set worst_setup $setup }
+  }
+  if {[dict size $before] > 0} {
+    lassign [expr {[dict exists $before $name] ? [dict get $before $name] : {- -}}] setup_before hold_before
+    emit [format "  %-70s %8s/%-8s %8s/%-8s" $name $setup_before [slack_text $setup] $hold_before [slack_text $hold]]
+  } else {
+    emit [format "  %-70s %8s %8s" $name [slack_text $setup] [slack_text $hold]]
+  }
+}
+
+# HOLD MISSES
+# Every end that a touched path reaches under the margin, with its worst hold slack.
+set through [get_pins -quiet $pins]
+set misses [dict create]
+if {[llength $through] > 0} {
+  foreach path [find_timing_paths -path_delay min -through $through -slack_max [expr {$hold_margin - 1e-6}] \
+                   -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $misses $end] || $slack < [dict get $misses $end]} { dict set misses $end $slack }
+  }
+}
+emit "\nEnds of touched paths under the hold margin of $hold_margin ps: [dict size $misses]"
+dict for {end slack} $misses { emit [format "  %-70s %8.1f" $end $slack] }
+emit "Worst setup slack through the change: [slack_text $worst_setup]"
+
+# HOLD REPAIR
+# Each miss gets the nearest free spare delay cell or buffer in front of its end, as lines of
+# the change list. The next round applies them on the start database.
+if {[info exists ::env(MEND)] && $::env(MEND) ne "" && [dict size $misses] > 0} {
+  set mended ""
+  if {[file exists $::env(MEND)]} {
+    set channel [open $::env(MEND)]
+    set mended [read $channel]
+    close $channel
+  }
+  set busy [regexp -all -inline {spare_r\d\d_c\d\d_\w+} $mended]
+  set index [regexp -all {net eco_hold_} $mended]
+  set round $::env(ROUND)
+  set done [regexp -all -inline [format {# hold of round %d at ([^,\s]+)} $round] $mended]
+  set free {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_r(\d\d)_c(\d\d)_(delay|buf)$} $name -> row column kind]} continue
+    if {$name in $busy} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [[$inst findITerm Y] getNet] ne "NULL"} continue
+    set tied 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match spare_r${row}_c${column}_tie* [[$iterm getInst] getName]]} { set tied 1 }
+    }
+    if {!$tied} continue
+    set box [$inst getBBox]
+    lappend free [list $name $kind [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set channel [open $::env(MEND) a]
+  dict for {end slack} $misses {
+    if {$end in $done} continue
+    lassign [regexp -inline {^(.*)/([^/]+)$} $end] - inst_name pin_name
+    set inst [expr {$inst_name eq "" ? "NULL" : [$block findInst $inst_name]}]
+    if {$inst eq "NULL"} { error "metal ECO: the hold miss at $end is at a port, which no spare can mend" }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # A delay cell costs about 90 ps at SS, so an end short of setup slack, or one that
+    # misses hold narrowly, takes a buffer first.
+    set kinds {delay buf}
+    set setup_at_end [get_property [get_pins $end] slack_max]
+    if {$setup_at_end < 150 || $hold_margin - $slack < 5} { set kinds {buf delay} }
+    set best ""
+    foreach kind $kinds {
+      foreach candidate $free {
+        lassign $candidate name candidate_kind cx cy
+        if {$candidate_kind ne $kind} continue
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $name $distance] }
+      }
+      if {$best ne ""} break
+    }
+    if {$best eq ""} { error "metal ECO: no free spare delay cell or buffer is left for the hold miss at $end" }
+    lassign $best spare distance
+    set free [lsearch -all -inline -not -exact -index 0 $free $spare]
+    set net [[[$inst findITerm $pin_name] getNet] getName]
+    set new_net eco_hold_$index
+    incr index
+    puts $channel "# hold of round $round at $end, [format %.1f $slack] ps in mode $mode, spare [format %.1f [expr {$distance / double($dbu)}]] um away"
+    puts $channel "take $spare"
+    puts $channel "disconnect $spare/A"
+    puts $channel "connect $spare/A [string map {\\ {}} $net]"
+    puts $channel "net $new_net"
+    puts $channel "connect $spare/Y $new_net"
+    puts $channel "disconnect $end"
+    puts $channel "connect $end $new_net"
+    emit "Hold repair: $spare in front of $end"
+  }
+  close $channel
+}
+close $report
+if {[info exists ::env(MEND)] && $::env(MEND) ne "" && $worst_setup ne "" && $worst_setup < 0} {
+  error "metal ECO: a touched path misses setup by [format %.1f [expr {-$worst_setup}]] ps in mode $mode"
+}
