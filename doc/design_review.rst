@@ -176,7 +176,7 @@ The plan's section Spare cells and its metal-only ECO stage were read against th
      - An AND term added from a NAND2 and an inverter of x1 drive 20 um away costs about 60 ps at SS, more than the worst path of path OAM has.
      - medium
      - A reach of 10 um in the engine, path OAM, configuration and the maps and 20 um elsewhere, which one grid meets everywhere at 9.5 um, x2 drive for NAND2, NOR2 and inverters, and SLVT islands among the engine's cells.
-     - ``make check_spares`` (reach by unit), and the trial's added term on a path within 100 ps of its unit's worst setup slack (run record eco_trial1)
+     - ``make check_spares`` (reach by unit). The trial's added term meets timing on a commit path 47 ps from the worst of the maps' commit logic, but 117 ps from the maps unit's worst, so the unit's nearest-critical path is not yet shown (run record eco_trial1)
    * - R18
      - A fix that holds the engine's row write-back while a pending flag is set puts a gated register into a gate's enable and fails the gating check.
      - medium

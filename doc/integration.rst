@@ -500,7 +500,7 @@ Spare cells and metal-only fixes
 
 The base layers hold 321 islands of spare cells, named ``spare_rRR_cCC_KIND`` (plan, section Spare cells).
 Their inputs are tied within the island and their outputs are open, and their 321 flops are sinks of the running clock and sit in the scan chains, so they change nothing at the ports and draw about 1.0 mW of the workload power.
-A functional fix after the base layers are committed is made in metal alone by the ECO stage (Purine-PSW metal-only ECOs), which keeps every other net's wires, and is judged by a sign-off configuration of its own.
+A functional fix after the base layers are committed is made in metal alone by the ECO stage (the note Metal-only ECOs), which keeps every other net's wires, and is judged by a sign-off configuration of its own.
 The block's abstract and timing views are then written again from the fixed database, and the chip must take the new ones.
 A fix that changes metal near the clock tree can move the port budgets' reference register by about a ps, so the chip should expect the port slack of a fixed block to move by that much.
 

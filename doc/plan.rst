@@ -1289,6 +1289,8 @@ The running flops cost about 2.3 uW each, about 0.7 mW in all.
 
 ``make check_spares`` reads the final layout against the list that placement writes. It counts the spares by kind and place and fails on a missing, moved, resized or swapped spare, a spare input off its tie net, a gate output connected, a spare flop that is not clocked from a free-running leaf or not on a chain, and a reach over its bar. It also fails on the faults that tests/cases plants, each under its own item.
 
+A fix takes spares through the metal-only ECO stage, which routes only the nets that its change list touches and keeps every other wire, and is judged by a sign-off configuration of its own with a frozen start (note Metal-only ECOs). A trial change, kept in tests/cases and not released, ran through it on run39 (run record eco_trial1).
+
 Test
 ----
 

@@ -398,3 +398,13 @@ Area is the standard-cell area with the memories, from the placer.
      - 0
      - 36,475
      - spares1.rst, signoff11, signoff12 (release 1.2)
+   * - eco_trial1
+     - the trial change applied to run39 by the metal-only ECO stage (not released)
+     - final (metal-only ECO)
+     - +17.3 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - none
+     - 0
+     - 36,475
+     - eco_trial1.rst

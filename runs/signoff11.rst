@@ -73,5 +73,5 @@ The goals pass, the power goal among them, and the four planted faults of the en
      - 27 of 30, 20 of 20
      - 27 of 30, 20 of 20
 
-The worst setup path is path OAM's again, from ``c2_restart`` to ``ev_deferred`` on port 4, with 17.3 ps at SS. The islands took 24 ps of the 41.3 that release 1.1 had on its worst path (run record spares1).
+The worst setup path is path OAM's again, from ``c2_restart`` to ``ev_deferred`` on port 4, with 17.3 ps at SS. Setup at SS is 24 ps lower than release 1.1's 41.3 ps. The islands changed the placement around that path, and we did not trace the loss further.
 Our own checks on the same build: insertion 324.9 ps and skew 51.7 ps at SS with the memories' arrivals, every gate at most one buffer level from its flops, SLVT 5.3% of cells, hold buffers 2.1% of cell area, every spare in place with reach 9.4 um or less in the control units, all 17 chains shifting, no control output unknown after reset, the abstract within 2.5 ps of the flat block, and each equivalence step refuting its planted fault.

@@ -7,46 +7,59 @@ The block holds 42 SRAM macros and about 118,000 cells at the planned 40 interna
 
 ![Routed layout: memory columns and clock tree, signal and supply wires hidden](runs/psw_layout.png)
 
-This is **release 1.1**, and it is **signed off**. Release 1.1 is release 1.0 with its clocks gated, which takes the workload power from 154.3 to 122.0 mW against the target of at most 130 mW.
-From a clean clone with an empty build folder, `make` builds flow run `run30` (commit 309277c), `make signoff SIGNOFF_FLAGS=--record` judged it as signoff8, and `make release` judged the same build as signoff9: SIGNOFF PASS with the release bars, nothing pending and every figure within the record, and our own checks pass beside it.
-The release is commit 77f8817, and the table below comes from signoff9 unless a row names another run (run records signoff8 and signoff9, the runs table and the sign-off record, all in runs/).
-What changed, what it saved and what is open is in the release note (Purine-PSW release 1.1), and what chip integration needs in the integration notes.
+This is **release 1.2**, and it is **signed off**. Release 1.2 is release 1.1 with 321 islands of spare cells in its base layers and a scripted metal-only ECO stage, so that a functional fix found after the base layers are committed needs new metal only. Function, ports, outline and pins are those of 1.1, and every target of 1.1 is held.
+From a clean clone with an empty build folder, `make` builds flow run `run39` (commit abebe60), `make signoff SIGNOFF_FLAGS=--record` judged it as signoff11, and `make release` judged the same build as signoff12: SIGNOFF PASS with the release bars, nothing pending and every figure within the record, and our own checks pass beside it.
+The release is commit 7caafe1, and the table below comes from signoff11 and signoff12 unless a row names another run (run records signoff11, signoff12, spares1 and eco_trial1, the runs table and the sign-off record, all in runs/).
+What changed, what it cost and what is open is in the release note (Purine-PSW release 1.2), the ECO stage in the note Metal-only ECOs, and what chip integration needs in the integration notes.
 Sign-off figures rest on the kit's typical-only memory views and are estimates where the memories take part.
 
-| target | limit | 1.0 (signoff7) | 1.1 | run |
-|---|---|---|---|---|
-| workload power, typical corner | at most 130 mW (1.1) | 154.3 mW | 122.0 mW | signoff9 |
-| setup, every mode and corner, extracted, 5% OCV | slack >= 0 | +25.9 ps | +41.3 ps (func, SS) | signoff9 |
-| hold, every mode and corner, gating checks included | slack >= 0 | +9.5 ps | +9.6 ps (func and shift, FF) | signoff9 |
-| core clock | 640 ps at SS | met | met (setup above) | signoff9 |
-| routing, DRC deck, LVS, slew, capacitance | clean | clean | 0 router violations, DRC and LVS pass, electrical pass | signoff9 |
-| static IR drop, 43.2 um bumps | at most 2% per rail | 1.29% | 1.29% worst rail (9.0 mV) | signoff9 |
-| die area, held since the freeze | at most 56,900 um2 | 55,973 um2 | 55,973 um2 (200.88 x 278.64 um) | signoff9 |
-| clock insertion, flops and memory clock pins | at most 380 ps | 348.1 ps at SS | 365.8 ps at SS, 263.6 at TT, 206.3 at FF | signoff9 clock report |
-| skew, with the memories' stated internal arrivals | at most 60 ps | 43.1 / 46.9 / 49.7 ps | 55.3 / 47.5 / 51.2 ps at SS / TT / FF | signoff9 clock report |
-| clock gates, levels to their flops | at most one buffer level | 0 (240 gates) | at most 1 (2,190 gates) | signoff9 gating check |
-| hold between memories and their flops | slack >= 0 | +11.3 ps | +12.6 ps worst (FF, into a 64x64) | signoff9 clock report |
-| SLVT share | at most 25% of cells | 6.8% | 5.6% | signoff9 measure |
-| hold buffers | under 7% of cell area | 1.9% | 2.2% | signoff9 measure |
-| scan shift through every chain | every chain as traced | 17 of 17 | 17 of 17 | signoff9 scan flush |
-| control outputs after reset, four-state | none unknown | none unknown | none unknown | signoff9 four-state reset |
-| timing abstract against the flat block, SS and FF | within 5 ps (ours) | 3.7 ps | 4.3 ps worst; resets not comparable | signoff9 abstract check |
-| equivalence of the final netlist | proved | proved | proved, in two steps | run29 (`make equiv`), CI |
-| throughput | 8 blocks per cycle | 8.000 | 8.000 | signoff9 bench |
-| client latency, pin to pin | at most 92 cycles, unchanged | 70 | 70 | signoff9 bench |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | signoff9 |
-| coverage | 90% of lines and branches | 98.8%, 97.5% | 98.8% lines, 97.6% branches | signoff9 |
-| cell count | about 81,000 (estimate), at most 162,000 | 122,232 | 117,848 synthesized, 142,818 placed | signoff9 |
+| target | limit | 1.1 (signoff9, run30) | 1.2 (signoff11, run39) |
+|---|---|---|---|
+| workload power, typical corner | at most 130 mW | 122.0 mW | 123.4 mW |
+| setup, every mode and corner, extracted, 5% OCV | slack >= 0 | +41.3 ps (func, SS) | +17.3 ps (func, SS) |
+| hold, every mode and corner, gating checks included | slack >= 0 | +9.6 ps (FF) | +9.4 ps (FF) |
+| core clock | 640 ps at SS | met | met (setup above) |
+| routing, DRC deck, LVS, slew, capacitance | clean | clean | 0 router violations, DRC and LVS pass, electrical pass |
+| static IR drop, 43.2 um bumps | at most 2% per rail | 1.29% (9.0 mV) | 1.12% (7.9 mV) |
+| die area, held since the freeze | at most 56,900 um2 | 55,973 um2 | 55,973 um2 (200.88 x 278.64 um) |
+| clock insertion, flops and memory clock pins | at most 380 ps | 365.8 / 263.6 / 206.3 ps | 324.9 / 244.0 / 199.1 ps at SS / TT / FF |
+| skew, with the memories' stated internal arrivals | at most 60 ps | 55.3 / 47.5 / 51.2 ps | 51.7 / 47.5 / 45.1 ps at SS / TT / FF |
+| clock gates, levels to their flops | at most one buffer level | at most 1 (2,190 gates) | at most 1 (2,151 gates) |
+| hold between memories and their flops | slack >= 0 | +12.6 ps (FF) | +13.4 ps (FF, into a 64x64) |
+| SLVT share | at most 25% of cells | 5.6% | 5.3% |
+| hold buffers | under 7% of cell area | 2.2% | 2.1% |
+| scan shift through every chain | every chain as traced | 17 of 17 | 17 of 17, spare flops in |
+| control outputs after reset, four-state | none unknown | none unknown | none unknown |
+| timing abstract against the flat block, SS and FF | within 5 ps (ours) | 4.3 ps | 2.5 ps |
+| equivalence of the final netlist | proved | proved, in two steps | proved, in two steps (run37, CI), each step refuting its planted fault |
+| throughput | 8 blocks per cycle | 8.000 | 8.000 |
+| client latency, pin to pin | at most 92 cycles, unchanged | 70 | 70 |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| coverage | 90% of lines and branches | 98.8%, 97.6% | 98.8% lines, 97.6% branches |
+| spare reach, control units / elsewhere | 10 um / 20 um | no spares | 9.4 um / 10.5 um |
+| cells | about 81,000 (estimate), at most 162,000 | 117,848 synthesized, 142,818 placed | 117,848 synthesized, 145,854 placed |
+
+What the spares cost (signoff11 against signoff9, and the floorplan check):
+
+| | 1.1 | 1.2 | spares' share |
+|---|---|---|---|
+| cells placed | 142,818 | 145,854 | 4,494 spare cells in 321 islands |
+| cell area | 23,929 um2 | 24,456 um2 | 580 um2 of spare cells |
+| utilization, start / final | 62.3% / 66.7% | 63.4% / 67.6% | 1.1 points at the start |
+| workload power | 122.0 mW | 123.4 mW | 1.01 mW (flops 0.63, their clock 0.37) |
+
+The metal-only ECO stage was proved on a trial change applied to run39 (run record eco_trial1): a term added to the shadow write's control condition, two spare gates, and a register stage on a spare flop of the running clock into the enables of five clock gates, the first way of design review R18. The stage took four spares and touched 12 nets, kept every other net's wires and every cell in place (checked from the two DEF files), needed no hold repair, and left the clock report as it was. The trial's own sign-off configuration passed frozen (no cell added, removed, moved or resized, 12 nets rerouted, base layers, pins, outline and ports unchanged), equivalence against the patched RTL synthesized again, rtl, structure, slack in both modes at every corner, electrical, routing and LVS. Its DRC and its clock, SDC, constraint and exception checks had not finished when this release landed. The added term meets timing (97.5 ps) on a commit path 47 ps from the worst of the maps' commit logic, but 117 ps from the maps unit's worst, so the trial does not show the reach of design review R17 on the unit's nearest-critical path. The trial is kept in tests/cases and is not released.
 
 What is closed and what is open:
 
-- Release 1.1 holds every target of 1.0 and meets the power target at the first attempt. The testbench and reference model of 1.0 are unchanged (they are locked).
-- 20,566 of the 36,710 flops sit behind 2,190 clock gates: 861 from synthesis and the RTL, and copies for further leaf clusters. The saving by table, with the gates' own power, is in run record power2, and how the tree takes the gates in gating1.
-- The skew margin at SS fell from 16.9 to 4.7 ps.
-- Four enable terms of the engine's gates are not seen by the testbench and are checked by reading only (plan, section Verification).
-- As in 1.0: three mutants survive with written reasons, the memory views of the kit are typical only, so every figure through a memory is an estimate, and the timing models can't carry the reset pins' release bound, which the integration notes give as a budget.
+- Release 1.2 holds every target of 1.1. The spares cost 1.1 points of utilization and 1.0 mW, and setup at SS fell from +41.3 to +17.3 ps, on path OAM's worst path again (run record spares1).
+- The islands first broke insertion and skew at SS (384.8 and 65.1 ps). BUFx16f in the tree's upper levels and a balance of the leaf drivers brought them to 324.9 and 51.7 ps, so the skew margin at SS is 8.3 ps (4.7 in 1.1).
+- The testbench, no longer locked, now sees the four enable terms of the engine's gates that 1.1 only read-checked: each dropped term fails the `protect` run (four planted faults, check faults of sign-off).
+- Each step of the equivalence proof refutes its own planted fault and names the port. The second step needs a follow-up search in settled mode to refute, since its strict job ends undecided on a faulty final netlist.
+- The surviving mutant "write clock of one ingress buffer copy inverted" was tried once more. It cannot be seen at the pins in any simulation without delays, since no row is read at the edge where it is written (plan, section Verification), so its written reason stands, as do the other two survivors'.
+- As before: the memory views of the kit are typical only, so every figure through a memory is an estimate, and the timing models can't carry the reset pins' release bound, which the integration notes give as a budget.
 
-Release 1.0 stays buildable from its own commit: check out 964d72a in a clean clone, then `make` and `make release` rebuild flow run run19 and judge it as signoff7 did. Its record in runs/signoff.csv is at that commit.
+Release 1.1 stays buildable from its own commit: check out 77f8817 in a clean clone, then `make` and `make release` rebuild flow run run30 and judge it as signoff9 did. Release 1.0 likewise from 964d72a (run19, signoff7). Each commit's record in runs/signoff.csv is its own.
 
 ## Building and testing
 
@@ -55,10 +68,13 @@ The project needs the machine's `signoff` command for sign-off, and the tools na
     make ci          # the test command: function checks, the flow through detailed routing, equivalence, early sign-off
     make             # every stage to GDS, in build/
     make signoff     # the whole sign-off run and our own checks: measurements, clock report, gating check,
-                     # scan flush, four-state reset, hand-off views, abstract check, paths by class, unit map,
-                     # power record (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+                     # spare check, equivalence fault cases, scan flush, four-state reset, hand-off views,
+                     # abstract check, paths by class, unit map, power record
+                     # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
     make power_record POWER_BEFORE=DIR   # the power of the last sign-off run against an earlier one
     make release     # make signoff with the release bars, on the same build
+    make metal_eco ECO_CHANGES=LIST ECO_OUT=DIR   # a metal-only fix on the released build
+    make eco_trial; make eco_trial_signoff        # the trial change of tests/cases and its sign-off
     make views       # the hand-off folder: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF,
                      # both modes' SDC and a manifest, with the read-back check of the SDC
     tb/run.sh        # the testbench in Verilator
