@@ -101,11 +101,11 @@ Its checks ran in three parts with ``-D start=`` on run39's build folder, since 
    * - electrical, parasitics, corners
      - PASS
      - trial_timing
-   * - routing, LVS
-     - PASS, 5 of 5 and 7 of 7
+   * - routing, DRC, LVS
+     - PASS, 5 of 5, 3 of 3 and 7 of 7
      - trial_layout
-   * - DRC, and the clock, SDC, constraint and exception checks
+   * - clocks, sdc, constrained, exceptions
      - not finished
-     - trial_layout and trial_timing were still running when this record was written
+     - trial_timing was still running when this record was written
 The touched paths keep their margins, and the slack of the whole block is the release's, so the metal-only change cost no timing.
 In the first run on run37's layout, the port-budget reference register moved by about a ps with the new wires, which took a scan input path from +0.10 to -0.99 ps there. On run39 every port path passes.
