@@ -59,7 +59,6 @@ Open
 ----
 
 * The trial's added term meets timing on a commit path (148.2 ps before, 97.5 after), 47 ps from the worst path of the maps' commit logic but 117 ps from the maps unit's worst, so it does not show R17 on the unit's nearest-critical path.
-* The trial's clock, SDC, constraint and exception checks had not finished when the release landed (run record eco_trial1). Its frozen, equivalence, rtl, structure, slack, electrical, routing, DRC and LVS checks pass.
 * Setup at SS is +17.3 ps. A metal-only fix moves sign-off's reference register of the port budgets by about a ps (run record eco_trial1), which the port paths' margin must allow.
 * The register-by-register step of equivalence needs a search in settled mode to refute a fault planted in the final netlist, since its strict job ends undecided there.
 * As in 1.1: the kit's memory views are typical only, so every figure through a memory is an estimate; the timing models can't carry the reset pins' release bound; three mutants survive with written reasons, among them the inverted write clock of an ingress copy, which no test at the pins can see without delays.

@@ -105,7 +105,7 @@ Its checks ran in three parts with ``-D start=`` on run39's build folder, since 
      - PASS, 5 of 5, 3 of 3 and 7 of 7
      - trial_layout
    * - clocks, sdc, constrained, exceptions
-     - not finished
-     - trial_timing was still running when this record was written
-The touched paths keep their margins, and the slack of the whole block is the release's, so the metal-only change cost no timing.
+     - PASS, 16 of 16, 21 of 21, 19 of 19 and 3 of 3
+     - trial_timing, after 73 minutes beside a CI dry run
+Every check that the trial asks for passes: frozen, equivalence, structure, timing in both modes at both corners, routing, DRC and LVS. The touched paths keep their margins, and the slack of the whole block is the release's, so the metal-only change cost no timing.
 In the first run on run37's layout, the port-budget reference register moved by about a ps with the new wires, which took a scan input path from +0.10 to -0.99 ps there. On run39 every port path passes.

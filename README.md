@@ -48,7 +48,7 @@ What the spares cost (signoff11 against signoff9, and the floorplan check):
 | utilization, start / final | 62.3% / 66.7% | 63.4% / 67.6% | 1.1 points at the start |
 | workload power | 122.0 mW | 123.4 mW | 1.01 mW (flops 0.63, their clock 0.37) |
 
-The metal-only ECO stage was proved on a trial change applied to run39 (run record eco_trial1): a term added to the shadow write's control condition, two spare gates, and a register stage on a spare flop of the running clock into the enables of five clock gates, the first way of design review R18. The stage took four spares and touched 12 nets, kept every other net's wires and every cell in place (checked from the two DEF files), needed no hold repair, and left the clock report as it was. The trial's own sign-off configuration passed frozen (no cell added, removed, moved or resized, 12 nets rerouted, base layers, pins, outline and ports unchanged), equivalence against the patched RTL synthesized again, rtl, structure, slack in both modes at every corner, electrical, routing, DRC and LVS. Its clock, SDC, constraint and exception checks had not finished when this release landed. The added term meets timing (97.5 ps) on a commit path 47 ps from the worst of the maps' commit logic, but 117 ps from the maps unit's worst, so the trial does not show the reach of design review R17 on the unit's nearest-critical path. The trial is kept in tests/cases and is not released.
+The metal-only ECO stage was proved on a trial change applied to run39 (run record eco_trial1): a term added to the shadow write's control condition, two spare gates, and a register stage on a spare flop of the running clock into the enables of five clock gates, the first way of design review R18. The stage took four spares and touched 12 nets, kept every other net's wires and every cell in place (checked from the two DEF files), needed no hold repair, and left the clock report as it was. The trial's own sign-off configuration passed frozen (no cell added, removed, moved or resized, 12 nets rerouted, base layers, pins, outline and ports unchanged), equivalence against the patched RTL synthesized again, rtl, structure, slack in both modes at every corner, electrical, clocks, constraints and exceptions, routing, DRC and LVS. The added term meets timing (97.5 ps) on a commit path 47 ps from the worst of the maps' commit logic, but 117 ps from the maps unit's worst, so the trial does not show the reach of design review R17 on the unit's nearest-critical path. The trial is kept in tests/cases and is not released.
 
 What is closed and what is open:
 
