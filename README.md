@@ -8,7 +8,7 @@ The block holds 42 SRAM macros and about 118,000 cells at the planned 40 interna
 ![Routed layout: memory columns and clock tree, signal and supply wires hidden](runs/psw_layout.png)
 
 This is **release 1.2**, and it is **signed off**. Release 1.2 is release 1.1 with 321 islands of spare cells in its base layers and a scripted metal-only ECO stage, so that a functional fix found after the base layers are committed needs new metal only. Function, ports, outline and pins are those of 1.1, and every target of 1.1 is held.
-From a clean clone with an empty build folder, `make` builds flow run `run39` (commit abebe60), `make signoff SIGNOFF_FLAGS=--record` judged it as signoff11, and `make release` judged the same build as signoff12: SIGNOFF PASS with the release bars, nothing pending and every figure within the record, and our own checks pass beside it.
+From a clean clone with an empty build folder, `make` builds flow run `run39` (commit abebe60), `make signoff SIGNOFF_FLAGS=--record` judged it as signoff11, and `make release` judged a byte copy of the same build folder as signoff12: SIGNOFF PASS with the release bars, nothing pending and every figure within the record, and our own checks pass beside it.
 The release was judged at commit 7caafe1. The metal-only ECO stage, its trial and the run records landed after it and change no stage input, so `make` at the last commit rebuilds the same run39. The table below comes from signoff11 and signoff12 unless a row names another run (run records signoff11, signoff12, spares1 and eco_trial1, the runs table and the sign-off record, all in runs/).
 What changed, what it cost and what is open is in the release note (Purine-PSW release 1.2), the ECO stage in the note Metal-only ECOs, and what chip integration needs in the integration notes.
 Sign-off figures rest on the kit's typical-only memory views and are estimates where the memories take part.
