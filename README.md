@@ -31,7 +31,7 @@ Sign-off figures rest on the kit's typical-only memory views and are estimates w
 | scan shift through every chain | every chain as traced | 17 of 17 | 17 of 17, spare flops in |
 | control outputs after reset, four-state | none unknown | none unknown | none unknown |
 | timing abstract against the flat block, SS and FF | within 5 ps (ours) | 4.3 ps | 2.5 ps |
-| equivalence of the final netlist | proved | proved, in two steps | proved, in two steps (run37, CI), each step refuting its planted fault |
+| equivalence of the final netlist | proved | proved, in two steps | proved, in two steps (`make equiv` in the CI dry run of b3a4171, whose final DEF equals run39's), each step refuting its planted fault (signoff11 `equiv_fault`) |
 | throughput | 8 blocks per cycle | 8.000 | 8.000 |
 | client latency, pin to pin | at most 92 cycles, unchanged | 70 | 70 |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
