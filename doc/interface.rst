@@ -106,7 +106,7 @@ Ports
      - 1
      - ``clk_fab``
      - south
-     - level, high while an unmasked bit of IRQ_STATUS is set
+     - level, high while an unmasked bit 3:0 of IRQ_STATUS is set, or FAR_END is set and enabled
    * - ``scan_en``
      - in
      - 1
@@ -406,12 +406,24 @@ Control registers and map writes answer exactly 4 core cycles after the access r
      - 0
      - W1C
      - a path OAM event was deferred because its queue was full
+   * - 0x0110
+     - IRQ_STATUS
+     - 4 FAR_END
+     - 0
+     - W1C
+     - the engine found an invalid far-end APS word. Set one core cycle after each decision that sets ENG_EVENTS bit 1, and by the same decisions
    * - 0x0114
      - IRQ_MASK
      - 3:0
      - 0xF
      - RW
      - 1 masks the IRQ_STATUS bit of the same position from ``ahb_irq``
+   * - 0x0114
+     - IRQ_MASK
+     - 4 FAR_END_ENABLE
+     - 0
+     - RW
+     - 1 passes FAR_END to ``ahb_irq``. Unlike bits 3:0 this bit enables, so IRQ_MASK reads 0xF after reset
    * - 0x0118 to 0x01FC
      -
      -
@@ -420,7 +432,9 @@ Control registers and map writes answer exactly 4 core cycles after the access r
      - ERROR on read and write
 
 IRQ_STATUS bits are sticky, and an event in the cycle of its clear wins.
-``ahb_irq`` follows a change of IRQ_STATUS or IRQ_MASK by one core cycle and two to three fabric cycles.
+``ahb_irq`` follows a change of IRQ_STATUS or IRQ_MASK by one core cycle and two to three fabric cycles, for bit 4 as for bits 3:0.
+
+FAR_END and FAR_END_ENABLE are new in release 1.2.1. Software written for release 1.2 writes IRQ_MASK as whole values with bit 4 clear, so FAR_END never reaches ``ahb_irq`` for it, and its handler sees bits 3:0 as before. Such software should ignore IRQ_STATUS bit 4 on read and may leave it set.
 
 Connection maps
 ~~~~~~~~~~~~~~~
@@ -618,7 +632,7 @@ Unlisted addresses in 0xA000 to 0xBFFF end with ERROR.
      - 2:0
      - 0
      - W1C
-     - 0 a step failed, 1 invalid far-end APS word, 2 OAM event for a client with no member entry
+     - 0 a step failed, 1 invalid far-end APS word, 2 OAM event for a client with no member entry. A bit is kept unless a write's own data bit clears it, and an event in the cycle of its clear wins
    * - 0xA00C
      - WTR_PERIOD
      - 31:0
@@ -819,6 +833,8 @@ Protection engine
      - the step waits for the group's next visit
    * - failed step
      - the shadow, the APS word and the bridged member stay as they were. ENG_EVENTS bit 0, the group's fail bit and IRQ_STATUS bit 2 are set
+   * - ENG_EVENTS write and an engine event (failed step, invalid far-end word, OAM event without a member entry) in one cycle
+     - the event's bit is set whatever the written data. Bits that the data clears and no event sets are cleared, the others are kept. An invalid far-end word also sets FAR_END one cycle later
    * - higher request while a patch waits for its commit
      - the next step starts from the pending patch and removes it in the same step that writes the new one
 
