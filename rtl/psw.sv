@@ -193,6 +193,7 @@ module psw
   logic patch_allowed;
   logic commit_done;
   logic irq_engine_fail;
+  logic irq_far_end;
   logic irq_oam;
   logic [7:0] cv_period;
 
@@ -211,6 +212,7 @@ module psw
     .cfg_rdata (unit_rdata[0]),
     .cfg_err (unit_err[0]),
     .irq_engine_fail (irq_engine_fail),
+    .irq_far_end (irq_far_end),
     .irq_oam (irq_oam),
     .core_irq (core_irq),
     .cal_slot (cal_slot),
@@ -327,7 +329,8 @@ module psw
     .prot_group (prot_group),
     .aps_word (aps_word),
     .cv_period (cv_period),
-    .irq_engine_fail (irq_engine_fail)
+    .irq_engine_fail (irq_engine_fail),
+    .irq_far_end (irq_far_end)
   );
 
   // SCAN

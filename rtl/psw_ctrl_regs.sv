@@ -39,6 +39,7 @@ module psw_ctrl_regs
   input  logic                          strobe_error,
   input  logic                          strobe_missing,
   input  logic                          irq_engine_fail,
+  input  logic                          irq_far_end,
   input  logic                          irq_oam,
   output logic                          core_irq
 );
@@ -79,6 +80,9 @@ module psw_ctrl_regs
   logic [3:0]  irq_mask;
   logic [3:0]  irq_event;
   logic [3:0]  irq_clear;
+  logic        far_end;
+  logic        far_end_enable;
+  logic        far_end_clear;
 
   // ADDRESS DECODE
   assign offset = cfg_addr[7:2];
@@ -129,20 +133,34 @@ module psw_ctrl_regs
     end
   end
 
+  // IRQ_MASK bit 4 enables FAR_END, so that every value that software for release 1.2 writes
+  // leaves it off. Its own register keeps the mask bits as they were.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      far_end_enable <= 1'b0;
+    end else if (access && cfg_write && is_control && (offset == REG_IRQ_MASK)) begin
+      far_end_enable <= cfg_wdata[4];
+    end
+  end
+
   // INTERRUPTS
   // A new event in the cycle of a clear wins, so no event is lost.
   assign irq_event = {irq_oam, irq_engine_fail, strobe_missing, strobe_error};
   assign irq_clear = (access && cfg_write && is_control && (offset == REG_IRQ_STATUS))
                      ? cfg_wdata[3:0] : 4'h0;
 
+  assign far_end_clear = access && cfg_write && is_control && (offset == REG_IRQ_STATUS) && cfg_wdata[4];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       irq_status <= 4'h0;
+      far_end <= 1'b0;
       core_irq <= 1'b0;
       commit_count <= 16'd0;
     end else begin
       irq_status <= irq_event | (irq_status & ~irq_clear);
-      core_irq <= |(irq_status & ~irq_mask);
+      far_end <= irq_far_end || (far_end && !far_end_clear);
+      core_irq <= |(irq_status & ~irq_mask) || (far_end && far_end_enable);
       if (commit_done) begin
         commit_count <= commit_count + 16'd1;
       end
@@ -199,8 +217,8 @@ module psw_ctrl_regs
       end
       REG_MF_LENGTH: control_value[11:0] = mf_length;
       REG_COMMIT_COUNT: control_value[15:0] = commit_count;
-      REG_IRQ_STATUS: control_value[3:0] = irq_status;
-      REG_IRQ_MASK: control_value[3:0] = irq_mask;
+      REG_IRQ_STATUS: control_value[4:0] = {far_end, irq_status};
+      REG_IRQ_MASK: control_value[4:0] = {far_end_enable, irq_mask};
       default: control_value = 32'd0;
     endcase
   end

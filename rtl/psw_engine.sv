@@ -45,7 +45,8 @@ module psw_engine
   output logic [GROUPS-1:0][15:0]                   aps_word,
   output logic [7:0]                                cv_period,
 
-  output logic                                      irq_engine_fail
+  output logic                                      irq_engine_fail,
+  output logic                                      irq_far_end
 );
 
   // REQUEST CODES
@@ -1197,11 +1198,13 @@ module psw_engine
     if (core_rst) begin
       eng_commit_req <= 1'b0;
       irq_engine_fail <= 1'b0;
+      irq_far_end <= 1'b0;
       fail_last_group <= '0;
       fail_count <= '0;
     end else begin
       eng_commit_req <= patch_done && patch_ok;
       irq_engine_fail <= patch_done && !patch_ok;
+      irq_far_end <= decide_now && far_invalid;
       if (patch_done && !patch_ok) begin
         fail_last_group <= patch_group;
         if (fail_count != 8'hFF) begin
@@ -1650,6 +1653,15 @@ module psw_engine
 
   // REGISTER WRITES
   always_ff @(posedge clk) begin
+    if (wr_control) begin
+      enable <= access_data[0];
+      wtr_load <= access_data[7:4];
+    end
+    // W1C: each flag is kept unless its own data bit clears it, and an event in the cycle of
+    // its clear wins, so no event is lost to a write.
+    if (wr_events) begin
+      event_flags <= event_flags & ~access_data[2:0];
+    end
     if (patch_done && !patch_ok) begin
       event_flags[0] <= 1'b1;
     end
@@ -1658,13 +1670,6 @@ module psw_engine
     end
     if (lookup_taken && !member_hit) begin
       event_flags[2] <= 1'b1;
-    end
-    if (wr_control) begin
-      enable <= access_data[0];
-      wtr_load <= access_data[7:4];
-    end
-    if (wr_events) begin
-      event_flags <= event_flags & ~access_data[2:0];
     end
     if (wr_wtr_period) begin
       wtr_period <= access_data;

@@ -20,6 +20,7 @@ module psw_maps
 
   // INTERRUPTS
   input  logic                                      irq_engine_fail,
+  input  logic                                      irq_far_end,
   input  logic                                      irq_oam,
   output logic                                      core_irq,
 
@@ -164,6 +165,7 @@ module psw_maps
     .strobe_error (strobe_error),
     .strobe_missing (strobe_missing),
     .irq_engine_fail (irq_engine_fail),
+    .irq_far_end (irq_far_end),
     .irq_oam (irq_oam),
     .core_irq (core_irq)
   );
