@@ -44,21 +44,83 @@ gatesyn ref --top psw -G "INTERNAL_SLOTS=${INTERNAL_SLOTS:-40}" --unit-per-file 
   --remove-port scan_out --findings "$work/rtl/in/findings.txt" -o "$work/rtl/in/ref.v" "$@"
 
 # NETLISTS
-# Fill, decap and tap cells have no logic and no Liberty view. Spare cells drive nothing but
-# the scan chain, which scan_en at 0 hides, so they go too, each spare flop left as a wire from
-# its scan input to its scan output. A spare flop would otherwise stand as a register without
-# a partner, which leaves the register-by-register step undecided.
+# Fill, decap and tap cells have no logic and no Liberty view. Free spare cells drive nothing
+# but the scan chain, which scan_en at 0 hides, so they go too, each spare flop left as a wire
+# from its scan input to its scan output. A spare flop would otherwise stand as a register
+# without a partner, which leaves the register-by-register step undecided.
+# After a metal-only fix, SPARES_TAKEN names its change list: the spares that it takes stay, and
+# SPARE_MAP pairs each register of the RTL with the spare flop that holds it, which takes the
+# synthesized register's name.
+taken=""
+renames=""
+if [ -n "${SPARES_TAKEN:-}" ]; then
+  taken=$(awk '$1 == "take" { printf "%s ", $2 }' "$SPARES_TAKEN")
+  [ -n "$taken" ] || { echo "equivalence: $SPARES_TAKEN takes no spare"; exit 2; }
+  while read -r register spare; do
+    case "$register" in ''|'#'*) continue ;; esac
+    instance=$(grep -o "^ *[A-Za-z0-9_]* \\\\$register\\\$[^ ]* " "$synthesized" | awk '{ print $2 }')
+    if [ "$(echo "$instance" | grep -c .)" -ne 1 ]; then
+      echo "equivalence: register $register of $SPARE_MAP matches $(echo "$instance" | grep -c .) instances of $synthesized"
+      exit 2
+    fi
+    case " $taken " in *" $spare "*) ;; *) echo "equivalence: $spare of $SPARE_MAP is not taken"; exit 2 ;; esac
+    renames="$renames$spare=$instance "
+  done < "$SPARE_MAP"
+fi
 strip_netlist() {
-  perl -0pe 's/(module psw ?\([^;]*?)(,\s*scan_out\b|\bscan_out\s*,)/$1/;
+  TAKEN="$taken" RENAMES="$renames" perl -0pe 'BEGIN { %keep = map { $_ => 1 } split " ", $ENV{TAKEN};
+      %name = map { split /=/, $_, 2 } split " ", $ENV{RENAMES}; }
+    s/(module psw ?\([^;]*?)(,\s*scan_out\b|\bscan_out\s*,)/$1/;
     s/^\s*output \[16:0\] scan_out;/ wire [16:0] scan_out;/m;
     s/^ (?:FILLER|DECAP|TAPCELL)\w* \S+ \(\);\n//mg;
-    s/^ SDFH\w* spare_r\d+_c\d+_flop \(([^;]*)\);\n/my $p = $1; $p =~ m{\.QN\(([^()]+)\)} && (my $q = $1); $p =~ m{\.SI\(([^()]+)\)} && (my $i = $1); "assign $q = $i;\n"/mge;
-    s/^ \w+ spare_r\d+_c\d+_\w+ \([^;]*\);\n//mg' "$1" > "$2"
+    s/^ (SDFH\w*) (spare_r\d+_c\d+_flop) \(([^;]*)\);\n/my ($c, $s, $p) = ($1, $2, $3); if ($keep{$s}) { $name{$s} ? " $c $name{$s} ($p);\n" : " $c $s ($p);\n" } else { $p =~ m{\.QN\(([^()]+)\)} && (my $q = $1); $p =~ m{\.SI\(([^()]+)\)} && (my $i = $1); "assign $q = $i;\n" }/mge;
+    s/^ \w+ (spare_r\d+_c\d+_\w+) \([^;]*\);\n/$keep{$1} ? $& : ""/mge' "$1" > "$2"
   grep -q ' wire \[16:0\] scan_out;' "$2"
 }
 strip_netlist "$synthesized" "$work/rtl/in/psw.v"
 cp "$work/rtl/in/psw.v" "$work/layout/in/golden.v"
 strip_netlist "$netlist" "$work/layout/in/psw.v"
+for spare in $taken; do
+  case " $renames" in
+    *" $spare="*) ;;
+    *) grep -q "^ [A-Za-z0-9_]* $spare (" "$work/layout/in/psw.v" || {
+         echo "equivalence: the taken spare $spare is not in $netlist"; exit 2; } ;;
+  esac
+done
+
+# A register that synthesis keeps with its data input on a tie cell holds the tie's value from its
+# first clock on. Where the head's synthesis keeps such a register and the base layers' dropped
+# it (u_engine.member_live[15], whose member count never exceeds 15), the register-by-register
+# step takes it as that value, since it has no partner; each one is named in the log.
+python3 - "$work/layout/in/golden.v" "$work/layout/in/psw.v" <<'PYTHON'
+import re
+import sys
+
+golden_path, candidate_path = sys.argv[1:]
+golden = open(golden_path).read()
+candidate = open(candidate_path).read()
+ties = {}
+for cell, net in re.findall(r"^\s*(TIELO|TIEHI)\w* \S+ \(\s*\.[LH]\((\S+?)\)\s*\);", golden, re.M):
+    ties[net] = 0 if cell == "TIELO" else 1
+register = re.compile(r"^\s*(DFF\w*|SDF\w*) (\\\S+|\w+)\s*\(([^;]*)\);\n", re.M)
+
+
+def replace(match):
+    cell, name, pins = match.groups()
+    data = re.search(r"\.D\((\S+?)\)", pins)
+    if not data or data.group(1) not in ties or (" " + name + " ") in candidate:
+        return match.group(0)
+    value = ties[data.group(1)]
+    lines = []
+    for pin, net in re.findall(r"\.(QN|Q)\((\S+?)\)", pins):
+        lines.append(f" assign {net} = 1'b{value ^ (pin == 'QN')};\n")
+    print(f"equivalence: golden register {name.lstrip(chr(92))} has its data on a tie cell and no partner, and is taken as {value}")
+    return "".join(lines)
+
+
+golden = register.sub(replace, golden)
+open(golden_path, "w").write(golden)
+PYTHON
 ln "$work/layout/in/golden.v" "$work/layout/in/psw.v" "$work/settled/in/"
 cp -al "$stages" "$work/rtl/in/stages" 2>/dev/null || cp -a "$stages" "$work/rtl/in/stages"
 
