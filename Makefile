@@ -19,7 +19,7 @@ REPORTS := $(BUILD)/reports
 .PHONY: early ci measure clock_report paths views gate_enables_case
 .PHONY: scan_flush four_state_reset unit_map abstract_check power_record power_record_case
 .PHONY: signoff release full_signoff bumps clean FORCE
-.PHONY: metal_eco metal_eco_case eco_trial eco_trial_signoff
+.PHONY: metal_eco metal_eco_case eco_trial eco_trial_signoff base base_ci base_views port_slack clock_compare
 all: final
 
 synth: $(BUILD)/synth/psw.v
@@ -41,7 +41,6 @@ $(BUILD)/place.inputs: $(BUILD)/floorplan.odb $(SETUP) flow/place.tcl flow/spare
 $(BUILD)/cts.inputs: $(BUILD)/place.odb $(SETUP) flow/cts.tcl flow/spares.tcl flow/clock_balance.tcl tools/flow.mk FORCE
 $(BUILD)/route.inputs: $(BUILD)/cts.odb $(SETUP) flow/route.tcl FORCE
 $(BUILD)/eco.inputs: $(BUILD)/route.odb $(SETUP) flow/eco.tcl tools/flow.mk FORCE
-$(BUILD)/final.inputs: $(BUILD)/eco.odb $(SETUP) flow/final.tcl flow/merge_gds.py flow/image.tcl FORCE
 
 $(BUILD)/%.inputs:
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
@@ -114,12 +113,54 @@ eco_case: $(BUILD)/route.odb
 	  echo "the case of tests/cases planted no violation"; exit 1; \
 	else echo "the ECO cleared the planted violations with no router DRC violation"; fi
 
+# BASE LAYERS OF RELEASE 1.2
+# Release 1.2.1 is a metal-only fix on the routed database of release 1.2. Those base layers
+# are built by make at the release's own commit, in a clone under the build folder, exactly as a
+# clean clone of that commit builds them, so that later changes to the flow never move them.
+# The stages from synthesis to the ECO stage above serve a layout of the head RTL from scratch,
+# which no release uses.
+BASE_COMMIT := 7caafe1b059cd1d2cedacada9de767fc68059ba2
+BASE_SRC := build/base/src
+BASE := $(BASE_SRC)/build/psw
+BASE_MAKE = $(MAKE) --no-print-directory -C $(BASE_SRC) BUILD=build/psw THREADS=8 INTERNAL_SLOTS=40
+FIX := eco/release_1.2.1
+
+$(BASE_SRC)/.git:
+	@if ! git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null; then \
+	  echo "this checkout lacks commit $(BASE_COMMIT) of release 1.2: fetch the whole history"; exit 1; fi
+	rm -rf $(BASE_SRC)
+	@mkdir -p $(dir $(BASE_SRC))
+	git clone --quiet --no-checkout . $(BASE_SRC)
+	git -C $(BASE_SRC) checkout --quiet $(BASE_COMMIT)
+
+base: $(BASE_SRC)/.git
+	@test "$$(git -C $(BASE_SRC) rev-parse HEAD)" = $(BASE_COMMIT) || { echo "$(BASE_SRC) is not at $(BASE_COMMIT)"; exit 1; }
+	@test -z "$$(git -C $(BASE_SRC) status --porcelain --untracked-files=no)" || { echo "$(BASE_SRC) has local changes"; exit 1; }
+	@echo "== base layers of release 1.2 at $(BASE_COMMIT)"
+	@$(BASE_MAKE) final
+
+# The flow through detailed routing and its checks, on the base layers.
+base_ci: base
+	$(BASE_MAKE) check_route eco_case check build/psw/place.def
+
+$(BASE)/final/psw.def: base ;
+
+# RELEASE 1.2.1
+# The change list of the fix is applied to the base layers by the metal-only stage, which
+# writes the final database and views into the build folder, as the flow's final stage did.
+$(BUILD)/fix.inputs: $(BASE)/final/psw.def $(FIX)/changes.txt flow/metal_eco.sh flow/metal_eco.tcl \
+  flow/metal_eco_timing.tcl flow/metal_eco_compare.py flow/merge_gds.py $(SETUP) FORCE
+
+$(BUILD)/final/psw.def: $(BUILD)/fix.inputs
+	@rm -rf $(BUILD)/final $(BUILD)/final.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call run_stage,metal_eco,$(METAL_ECO) $(BASE) $(FIX)/changes.txt $(BUILD))
+	cp $(BASE)/spares.csv $(BUILD)/spares.csv
+	cp $(BASE)/reports/congestion_repair.rpt $(REPORTS)/congestion_repair.rpt
+	@tail -n 1 $(REPORTS)/compare.rpt
+
 # FINAL VIEWS
 # The GDS merge and the picture use the open tools on the final DEF.
-$(BUILD)/final/psw.def: $(BUILD)/final.inputs
-	@mkdir -p $(@D)
-	$(call run_stage,final,IN=$(BUILD)/eco.odb OUT=$(BUILD)/final.odb FINAL=$(@D) $(LAYOUT) flow/final.tcl)
-
 $(BUILD)/final/psw.gds: $(BUILD)/final/psw.def
 	$(call run_stage,gds,$(PYTHON_EXE) flow/merge_gds.py $< $@)
 
@@ -189,7 +230,8 @@ check_gating_case: $(BUILD)/final/psw.def
 # whole set, none missing, moved, resized or swapped, inputs tied, gate outputs open, the flops
 # clocked by a free-running leaf and on a chain, and the reach by unit, in reports/spares.rpt.
 # It must also fail on the faults that tests/cases plants, each under its own item.
-CHECK_SPARES = DATABASE=$(BUILD)/final.odb LIST=$(BUILD)/spares.csv $(LAYOUT) flow/check_spares.tcl
+CHECK_SPARES = DATABASE=$(BUILD)/final.odb LIST=$(BUILD)/spares.csv USED="$$(awk '$$1 == "take" { print $$2 }' $(FIX)/changes.txt)" \
+  $(LAYOUT) flow/check_spares.tcl
 check_spares: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call run_stage,check_spares,REPORT=$(REPORTS)/spares.rpt $(CHECK_SPARES))
@@ -209,30 +251,34 @@ check_spares_case: $(BUILD)/final/psw.def
 	done < $(SPARE_FAULTS).planted
 	@echo "the spare check failed on each fault of tests/cases, as it must"
 
-# The final netlist against the RTL, with the scan outputs left out of both.
-equiv: $(BUILD)/final/psw.def
-	$(call run_stage,equiv,$(EQUIVALENCE) $(BUILD)/final/psw.v $(BUILD)/synth/psw.v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL))
+# The final netlist against the RTL, with the scan outputs left out of both. The spares that the
+# fix takes stay in the proof, and its map pairs each new register with its spare flop.
+EQUIV_FIX = SPARES_TAKEN=$(FIX)/changes.txt SPARE_MAP=$(FIX)/map.txt
+equiv: $(BUILD)/final/psw.def $(BUILD)/synth/psw.v
+	$(call run_stage,equiv,$(EQUIV_FIX) $(EQUIVALENCE) $(BUILD)/final/psw.v $(BUILD)/synth/psw.v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL))
 	@tail -n 1 $(LOGS)/equiv.log
 
-# Each step must refute a netlist with an inverted port driver from tests/cases and name that
-# port: the first step a copy of the synthesized netlist, and the second a copy of the final
-# one, after the first step passes. No answer (exit 2) fails the case like any other exit.
-# Arguments: case, netlist to copy, port, final and synthesized netlists for the proof, and
-# the exit of the first step.
+# Each step must refute a faulty netlist from tests/cases and name the point that differs: the
+# first step a copy of the synthesized netlist with an inverted port driver, and the second a
+# copy of the final one, after the first step passes, with an inverted port driver and with a
+# spare cell that the fix takes turned into another function. No answer (exit 2) fails the case
+# like any other exit. Arguments: case, the command that writes the faulty netlist (given its
+# path last), the point, final and synthesized netlists for the proof, and the first step's exit.
 define equiv_case
-	sh tests/cases/equiv_fault.sh $(2) $(BUILD)/equiv_fault/$(1).v '$(3)'
-	@status=0; $(EQUIVALENCE) $(4) $(5) $(BUILD)/synth/stages $(BUILD)/equiv_fault/$(1) $(RTL) \
+	$(2) $(BUILD)/equiv_fault/$(1).v
+	@status=0; $(EQUIV_FIX) $(EQUIVALENCE) $(4) $(5) $(BUILD)/synth/stages $(BUILD)/equiv_fault/$(1) $(RTL) \
 	    > $(LOGS)/equiv_fault_$(1).log 2>&1 || status=$$?; \
 	  grep '^equivalence, ' $(LOGS)/equiv_fault_$(1).log; \
-	  if [ $$status -ne 1 ] || ! grep -q -F ': $(3) differs' $(LOGS)/equiv_fault_$(1).log \
+	  if [ $$status -ne 1 ] || ! grep -q -F ': $(3)' $(LOGS)/equiv_fault_$(1).log \
 	      || ! grep -q '^equivalence, rtl: exit $(6) ' $(LOGS)/equiv_fault_$(1).log; then \
 	    echo "equivalence did not refute the $(1) netlist of tests/cases at $(3) with the first step's exit $(6) (exit $$status)"; exit 1; \
 	  else echo "equivalence refuted the $(1) netlist at $(3), as it must"; fi
 endef
 equiv_fault: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(BUILD)/equiv_fault
-	$(call equiv_case,synth,$(BUILD)/synth/psw.v,ahb_hreadyout,$(BUILD)/final/psw.v,$(BUILD)/equiv_fault/synth.v,1)
-	$(call equiv_case,final,$(BUILD)/final/psw.v,egr_block[5],$(BUILD)/equiv_fault/final.v,$(BUILD)/synth/psw.v,0)
+	$(call equiv_case,synth,sh tests/cases/equiv_fault.sh $(BUILD)/synth/psw.v ahb_hreadyout,ahb_hreadyout differs,$(BUILD)/final/psw.v,$(BUILD)/equiv_fault/synth.v,1)
+	$(call equiv_case,final,sh tests/cases/equiv_fault.sh $(BUILD)/final/psw.v 'egr_block[5]',egr_block[5] differs,$(BUILD)/equiv_fault/final.v,$(BUILD)/synth/psw.v,0)
+	$(call equiv_case,spare,sh tests/cases/equiv_spare_fault.sh $(BUILD)/final/psw.v spare_r15_c09_aoi22,$(EQUIV_SPARE_POINT),$(BUILD)/equiv_fault/spare.v,$(BUILD)/synth/psw.v,0)
 
 # METAL-ONLY ECO
 # A change list applied to a released build (ECO_START) with spare cells and new metal alone,
@@ -247,17 +293,17 @@ metal_eco:
 	@tail -n 1 $(ECO_OUT)/reports/compare.rpt
 
 # The stage must refuse each faulty list of tests/cases/metal_eco with the message that its
-# first line gives, and write nothing. The list that takes a spare in use runs on the trial's
-# database, where the trial holds that spare. The wire and cell check must also fail on a copy
-# of the trial's DEF with a moved cell and a cut wire. Both need make eco_trial first.
+# first line gives, and write nothing. The lists run on the database of release 1.2.1, whose fix
+# holds the spares that two of them take. The wire and cell check must also fail on a copy of
+# the fix's DEF with a moved cell and a cut wire.
 METAL_ECO_CASES := $(sort $(wildcard tests/cases/metal_eco/*.txt))
-metal_eco_case:
-	@mkdir -p $(TRIAL_BUILD)/refusals
+METAL_ECO_REFUSALS := $(BUILD)/metal_eco_case
+metal_eco_case: $(BUILD)/final/psw.def
+	@mkdir -p $(METAL_ECO_REFUSALS)
 	@for case in $(METAL_ECO_CASES); do \
-	  name=$$(basename $$case .txt); out=$(TRIAL_BUILD)/refusals/$$name; rm -rf $$out; mkdir -p $$out; \
+	  name=$$(basename $$case .txt); out=$(METAL_ECO_REFUSALS)/$$name; rm -rf $$out; mkdir -p $$out; \
 	  expect=$$(sed -n '1s/^# refused: //p' $$case); \
-	  start=$(ECO_START); if grep -q '^# start: trial' $$case; then start=$(TRIAL_BUILD); fi; \
-	  if START=$$start/final.odb CHANGES=$$case OUT=$$out REPORT=$$out/route.rpt DRC_REPORT=$$out/drc.rpt \
+	  if START=$(BUILD)/final.odb CHANGES=$$case OUT=$$out REPORT=$$out/route.rpt DRC_REPORT=$$out/drc.rpt \
 	      $(LAYOUT) flow/metal_eco.tcl > $$out/log 2>&1; then \
 	    echo "the stage took the faulty list $$case"; exit 1; \
 	  elif [ -z "$$expect" ] || ! grep -F "REFUSED" $$out/log | grep -qF -- "$$expect"; then \
@@ -266,15 +312,15 @@ metal_eco_case:
 	    echo "the stage wrote views for the refused list $$case"; exit 1; \
 	  else grep -h "^REFUSED" $$out/log; fi; \
 	done; echo "the stage refused the $(words $(METAL_ECO_CASES)) faulty lists of tests/cases, as it must"
-	python3 tests/cases/metal_eco_plant.py $(TRIAL_BUILD)/final/psw.def $(TRIAL_BUILD)/changes_applied.txt \
-	  $(TRIAL_BUILD)/refusals/planted.def
-	@if python3 flow/metal_eco_compare.py $(ECO_START)/final/psw.def $(TRIAL_BUILD)/refusals/planted.def \
-	    $(TRIAL_BUILD)/changes_applied.txt --report $(TRIAL_BUILD)/refusals/planted.rpt > $(TRIAL_BUILD)/refusals/planted.log 2>&1; then \
+	python3 tests/cases/metal_eco_plant.py $(BUILD)/final/psw.def $(BUILD)/changes_applied.txt \
+	  $(METAL_ECO_REFUSALS)/planted.def
+	@if python3 flow/metal_eco_compare.py $(BASE)/final/psw.def $(METAL_ECO_REFUSALS)/planted.def \
+	    $(BUILD)/changes_applied.txt --report $(METAL_ECO_REFUSALS)/planted.rpt > $(METAL_ECO_REFUSALS)/planted.log 2>&1; then \
 	  echo "the wire check passed the moved cell and cut wire of tests/cases"; exit 1; \
-	elif ! grep -q '^FAIL 1 cells moved' $(TRIAL_BUILD)/refusals/planted.log || \
-	    ! grep -q '^FAIL 1 nets outside the change list have other wires' $(TRIAL_BUILD)/refusals/planted.log; then \
-	  tail -5 $(TRIAL_BUILD)/refusals/planted.log; echo "the wire check did not judge both faults of tests/cases"; exit 1; \
-	else grep '^FAIL' $(TRIAL_BUILD)/refusals/planted.log; echo "the wire check failed on both faults, as it must"; fi
+	elif ! grep -q '^FAIL 1 cells moved' $(METAL_ECO_REFUSALS)/planted.log || \
+	    ! grep -q '^FAIL 1 nets outside the change list have other wires' $(METAL_ECO_REFUSALS)/planted.log; then \
+	  tail -5 $(METAL_ECO_REFUSALS)/planted.log; echo "the wire check did not judge both faults of tests/cases"; exit 1; \
+	else grep '^FAIL' $(METAL_ECO_REFUSALS)/planted.log; echo "the wire check failed on both faults, as it must"; fi
 
 # THE TRIAL CHANGE
 # The patch goes into a copy of rtl/ in the trial's folder, which is synthesized again as make
@@ -335,20 +381,22 @@ define signoff_run
 	  esac
 endef
 
-early: $(BUILD)/place.def
-	$(call signoff_run,ci-early,--early $(BUILD)/place.def)
+# The early run reads the placed base layers, which the fix keeps.
+early: base_ci
+	$(call signoff_run,ci-early,--early $(BASE)/place.def)
 
+# The function checks at head, the base layers through detailed routing with their checks, the
+# fix on them with its own checks, and equivalence of the fixed netlist with the head RTL.
 ci:
 	$(call signoff_run,ci-function,--only $(CI_CHECKS))
 	$(MAKE) gate_enables_case
+	$(MAKE) base_ci
 	$(MAKE) final
-	$(MAKE) check_route
-	$(MAKE) eco_case
-	$(MAKE) check
 	$(MAKE) check_gating
 	$(MAKE) check_gating_case
 	$(MAKE) check_spares
 	$(MAKE) check_spares_case
+	$(MAKE) metal_eco_case
 	$(MAKE) equiv
 	$(MAKE) early
 
@@ -387,6 +435,23 @@ clock_report: $(BUILD)/final/psw.def
 	    tail -20 $(LOGS)/clock_report_fault.log; echo "clock report did not judge the low limits and the gate of tests/cases"; exit 1; \
 	  else echo "clock report failed the low limits and listed the gate of tests/cases, as it must"; fi
 
+# The clock report of the fix against that of release 1.2, which the base build writes: the same
+# lines, with every figure within 0.5 ps, since new signal wires beside the tree's wires change
+# their coupling a little. It must also fail on a copy with one arrival moved by 2 ps.
+clock_compare: clock_report base
+	$(BASE_MAKE) clock_report
+	@status=0; for mode in func shift; do \
+	  python3 flow/clock_compare.py $(BASE)/reports/clock_$$mode.rpt $(REPORTS)/clock_$$mode.rpt 0.5 \
+	    > $(LOGS)/clock_compare_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|clock_compare)' $(LOGS)/clock_compare_$$mode.log; \
+	done; exit $$status
+	sh tests/cases/clock_moved.sh $(REPORTS)/clock_func.rpt $(LOGS)/clock_moved.rpt
+	@if python3 flow/clock_compare.py $(BASE)/reports/clock_func.rpt $(LOGS)/clock_moved.rpt 0.5 > $(LOGS)/clock_compare_fault.log 2>&1; then \
+	  echo "clock_compare passed the moved arrival of tests/cases"; exit 1; \
+	elif ! grep -q 'FAIL line .* moves by 2.0' $(LOGS)/clock_compare_fault.log; then \
+	  tail -5 $(LOGS)/clock_compare_fault.log; echo "clock_compare did not judge the moved arrival of tests/cases"; exit 1; \
+	else echo "clock_compare failed the moved arrival, as it must"; fi
+
 # The ten worst setup endpoints at SS and hold endpoints at FF in each mode, with the class of
 # each path and the worst path of every other class, in reports/paths_MODE.rpt. It must also fail
 # when a path fits no class, as with the emptied patterns of tests/cases.
@@ -401,6 +466,20 @@ paths: $(BUILD)/final/psw.def
 	elif ! grep 'with a worst path of no class' $(LOGS)/paths_fault.log; then \
 	  tail -20 $(LOGS)/paths_fault.log; echo "paths did not meet a path of no class with the emptied patterns of tests/cases"; exit 1; \
 	else echo "paths failed on the emptied patterns, as it must"; fi
+
+# The worst port slack of each group of the port budgets in each mode, setup at SS and hold at FF,
+# in reports/ports_MODE.rpt. It must also fail on the group that names no port of tests/cases.
+PORT_SLACK = DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final/psw.spef $(LAYOUT) flow/port_slack.tcl
+port_slack: $(BUILD)/final/psw.def
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call run_stage,port_slack_func,MODE=func REPORT=$(REPORTS)/ports_func.rpt $(PORT_SLACK))
+	$(call run_stage,port_slack_shift,MODE=shift REPORT=$(REPORTS)/ports_shift.rpt $(PORT_SLACK))
+	@if MODE=func REPORT=$(LOGS)/port_slack_fault.rpt CASE=tests/cases/port_slack_empty.tcl $(PORT_SLACK) \
+	    > $(LOGS)/port_slack_fault.log 2>&1; then \
+	  echo "port_slack passed the group of tests/cases that names no port"; exit 1; \
+	elif ! grep '^FAIL no_port matches no input port' $(LOGS)/port_slack_fault.log; then \
+	  tail -20 $(LOGS)/port_slack_fault.log; echo "port_slack did not judge the group of tests/cases"; exit 1; \
+	else echo "port_slack failed the group that names no port, as it must"; fi
 
 # UNIT MAP
 # Every cell of the final layout by unit, and the tracks that the last global route uses, in
@@ -515,8 +594,12 @@ views: $(VIEWS)/MANIFEST
 	  tail -20 $(LOGS)/views_check_fault.log; echo "the constraints check did not judge the faulty constraints of tests/cases"; exit 1; \
 	else echo "the constraints check failed the faulty constraints, as it must"; fi
 
-$(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES)) flow/manifest.py
-	python3 flow/manifest.py $(VIEWS) $(BUILD) $(VIEW_FILES)
+# The manifest says which views differ from those of release 1.2, which the base build writes.
+$(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES)) flow/manifest.py base_views
+	python3 flow/manifest.py $(VIEWS) $(BUILD) $(VIEW_FILES) --against $(BASE)/views/MANIFEST
+
+base_views: base
+	$(BASE_MAKE) build/psw/views/MANIFEST
 
 $(VIEWS)/psw.gds: $(BUILD)/final/psw.gds
 	@mkdir -p $(@D)
@@ -581,8 +664,8 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@$(MAKE) --no-print-directory final
 	@status=0; summary=""; \
-	  for part in full_signoff measure clock_report check_gating check_gating_case check_spares check_spares_case equiv_fault scan_flush four_state_reset views abstract_check \
-	      paths unit_map power_record power_record_case; do \
+	  for part in full_signoff measure clock_report clock_compare check_gating check_gating_case check_spares check_spares_case equiv equiv_fault \
+	      scan_flush four_state_reset views abstract_check paths port_slack unit_map power_record power_record_case metal_eco_case; do \
 	    if $(MAKE) --no-print-directory $$part; then summary="$$summary PASS:$$part"; else summary="$$summary FAIL:$$part"; status=1; fi; \
 	  done; \
 	  echo "== signoff summary"; for line in $$summary; do echo "$$line" | tr ':' ' '; done; \

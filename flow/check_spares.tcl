@@ -115,8 +115,10 @@ set flops_off {}
 set domains [dict create clk_core 0 clk_fab 0]
 foreach name [lsort [array names placed]] {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || $name in $used} continue
+  if {$inst eq "NULL"} continue
   regexp {^(spare_r\d+_c\d+)_(\w+)$} $name -> island kind
+  set in_use [expr {$name in $used}]
+  if {$in_use && $kind ne "flop"} continue
   if {[string match tie_* $kind]} {
     set net [[$inst findITerm L] getNet]
     if {$net eq "NULL" || [$net getName] ne "${name}_net"} { lappend untied "$name drives [expr {$net eq {NULL} ? {nothing} : [$net getName]}]" }
@@ -131,6 +133,7 @@ foreach name [lsort [array names placed]] {
     set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
     if {[$mterm getIoType] eq "OUTPUT"} {
       if {$kind ne "flop" && $net ne "NULL"} { lappend driving "$name/$pin drives $net_name" }
+      if {$in_use && $net ne "NULL" && [llength [$net getITerms]] < 3} { lappend flops_off "$name/$pin drives no logic beside its chain" }
       if {$kind eq "flop" && $net eq "NULL"} { lappend flops_off "$name/$pin on no chain" }
       continue
     }
@@ -145,6 +148,10 @@ foreach name [lsort [array names placed]] {
       }
       "flop SE" { if {$net eq "NULL" || [port_source $net] ne "scan_en"} { lappend flops_off "$name/SE on '$net_name', not on scan_en" } }
       "flop SI" { if {$net eq "NULL"} { lappend flops_off "$name/SI on no chain" } }
+      "flop D" {
+        if {$in_use && ($net eq "NULL" || $net_name eq $tie)} { lappend flops_off "$name/D of a flop in use on '$net_name'" }
+        if {!$in_use && $net_name ne $tie} { lappend untied "$name/$pin on '$net_name'" }
+      }
       default { if {$net_name ne $tie} { lappend untied "$name/$pin on '$net_name'" } }
     }
   }
@@ -155,6 +162,9 @@ result [expr {[llength $driving] == 0}] "every unused spare gate output is open 
 examples $driving
 result [expr {[llength $flops_off] == 0}] "every spare flop is clocked by a free-running leaf, with SE on scan_en and in a chain ([llength $flops_off] not)"
 examples $flops_off
+set missing_used [lmap name $used { expr {[info exists placed($name)] ? [continue] : $name} }]
+result [expr {[llength $missing_used] == 0}] "[llength $used] spares in use by an ECO ([llength [lsearch -all -inline $used *_flop]] flops), counted as used ([llength $missing_used] not spares)"
+examples $missing_used
 result [expr {[dict get $domains clk_fab] > 0}] "spare flops by clock: [join [lmap {clock count} $domains { list $clock $count }] {, }]"
 
 # MIX

@@ -239,6 +239,42 @@ unrouted = [name for name in allowed if name in final_nets and len(final_nets[na
 if unrouted:
     failures.append(f"{len(unrouted)} nets of the change list have no wires: {' '.join(unrouted)}")
 
+# MASK LAYERS
+# Wire pieces and vias of every routed net, counted by layer, show which masks the change
+# touches. A via is drawn on its cut layer and on both metals (VIA45 on M4, V4 and M5).
+def layer_counts(net_routes):
+    counts = Counter()
+    for name, (_, route, _) in net_routes.items():
+        if not route:
+            continue
+        try:
+            elements = route_elements("+ ROUTED " + route)
+        except ValueError as error:
+            sys.exit(f"metal_eco_compare: FAIL cannot parse the route of {name}: {error}")
+        for element, count in elements.items():
+            layers = [element[1]]
+            if element[0] == "via":
+                cut = re.fullmatch(r"VIA(\d)(\d)", element[-1])
+                if not cut:
+                    sys.exit(f"metal_eco_compare: FAIL via {element[-1]} of {name} names no cut layer")
+                layers = [f"M{cut.group(1)}", f"V{cut.group(1)}", f"M{cut.group(2)}"]
+            for layer in layers:
+                counts[(layer, element)] += count
+    return counts
+
+
+changed_nets = set(rerouted)
+before_layers = layer_counts({name: start_nets[name] for name in changed_nets if name in start_nets})
+after_layers = layer_counts({name: final_nets[name] for name in changed_nets if name in final_nets})
+differing = Counter()
+for key in set(before_layers) | set(after_layers):
+    differing[key[0]] += abs(before_layers[key] - after_layers[key])
+emit("\nmask layers with other wires or vias (pieces removed or added):")
+for layer in sorted(differing, key=lambda name: (name[0], int(name[1:]))):
+    if differing[layer]:
+        emit(f"  {layer} {differing[layer]}")
+emit(f"mask layers that differ: {' '.join(sorted((layer for layer in differing if differing[layer]), key=lambda name: (name[0], int(name[1:])))) or 'none'}")
+
 emit("")
 for failure in failures:
     emit(f"FAIL {failure}")
