@@ -182,3 +182,38 @@ The plan's section Spare cells and its metal-only ECO stage were read against th
      - medium
      - Such a term reaches the enable through a spare flop on the running clock, with the extra cycle in the RTL patch, or stands as a listed exception of the gating check with its check timed.
      - the trial's register stage into a gate's enable, through a spare flop (run record eco_trial1)
+
+Reading of release 1.2.1
+------------------------
+
+The plan's section Release 1.2.1 was read once more against the RTL, bench, equivalence script and ECO stage of release 1.2, with cases worked through it. The section was then rewritten with the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - The equivalence script deletes every spare cell and leaves each spare flop as a wire from its scan input to its scan output. The three flops and the gates that the fix takes vanish, ``core_irq`` and bit 4 of the read word lose their new terms, and the synthesized netlist's three new registers stand without partner, so the proof fails or ends undecided.
+     - high
+     - The register-by-register step strips only the spares that stay free, and renames each taken spare flop after the register that it holds, through a map kept with the change list (``eco/release_1.2.1``).
+     - ``make equiv`` on the fixed build, and the ``spare`` case of ``make equiv_fault`` (a taken AOI22 turned into an OAI22), which the proof refutes at the port
+   * - R20
+     - The W1C line of ENG_EVENTS follows the set terms, so a write of 0x1 that clears a failed step in the cycle of a far-end decision leaves bit 1 clear, while the same decision would set FAR_END. The event is lost for good once the far end sends a valid word.
+     - medium
+     - The change request includes the priority fix: each ENG_EVENTS bit is set by its event, or kept unless its own data bit clears it, and an event in the cycle of its clear wins. FAR_END is set by the same decisions. The interface has a row for an ENG_EVENTS write meeting an engine event.
+     - the bench's ENG_EVENTS cases (writes of 0x0, 0x1, 0x2 and 0x4 in the cycle of each kind of event), which fail on the RTL of 1.2
+   * - R21
+     - Software for 1.2 writes IRQ_MASK as whole values (0xF, 0xB). A mask bit 4 set at reset would be cleared by each such write, and an invalid far-end word, found again at every visit of its group, would raise ``ahb_irq`` for a cause that the old handler does not know.
+     - medium
+     - Bit 4 of IRQ_MASK enables (FAR_END_ENABLE, reset 0), so every value that 1.2 software writes leaves FAR_END off, and IRQ_MASK reads 0xF after reset.
+     - the bench's interrupt cases of 1.2 run unchanged with a far-end fault present, and the new cases that enable bit 4
+   * - R22
+     - The trial's make target copies rtl/ alone and applies the patch there, while sign-off runs the repository's bench and model, so a fix's bench and model changes find no file, and new tests would fail in CI on the RTL of 1.2.
+     - medium
+     - rtl/, tb/, model/ and doc/ describe release 1.2.1. make builds the base layers of 1.2 at the release commit in a clone under the build folder, so that later flow changes never move them, and applies the fix's change list to that build's routed database.
+     - a clean clone builds the base (its final DEF equals run39's), applies the fix and signs it off, and the fixed netlist is proved equal to the head RTL synthesized (run record release_1.2.1)

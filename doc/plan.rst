@@ -1291,6 +1291,65 @@ The running flops cost about 2.3 uW each, about 0.7 mW in all.
 
 A fix takes spares through the metal-only ECO stage, which routes only the nets that its change list touches and keeps every other wire, and is judged by a sign-off configuration of its own with a frozen start (note Metal-only ECOs). A trial change, kept in tests/cases and not released, ran through it on run39 (run record eco_trial1).
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the first functional fix made in metal alone, on the base layers of release 1.2 (commit 7caafe1, flow run run39).
+
+Change request:
+
+* ENG_EVENTS keeps an event that arrives in the cycle of a write to it. In 1.2 the W1C write followed the set terms, so any write dropped an event of its cycle. Each bit is now set by its event, or kept unless its own data bit clears it, and an event in the cycle of its clear wins.
+* IRQ_STATUS bit 4, FAR_END, W1C and sticky, is set one core cycle after each decision of the engine that finds an invalid far-end APS word, the decisions that set ENG_EVENTS bit 1.
+* IRQ_MASK bit 4, FAR_END_ENABLE, reset 0, passes FAR_END to ``ahb_irq``. Bits 3:0 keep their masking sense, so IRQ_MASK reads 0xF after reset and every value that 1.2 software writes leaves FAR_END off.
+* Nothing else changes.
+
+In the RTL the engine's event flags take their set terms after the write, and the far-end decision is registered as ``irq_far_end``, as the failed step is as ``irq_engine_fail``. The control registers gain ``far_end`` and ``far_end_enable``, their write terms, bit 4 of the read word at both addresses and one more term into the D of ``core_irq``.
+
+Logic and spares
+~~~~~~~~~~~~~~~~
+
+The change list (``eco/release_1.2.1``) builds this logic from 24 spare gates and 3 spare flops of run39, on the nets that synthesis of 1.2 left, with a map from each new register to its spare flop.
+
+.. list-table:: What the fix takes
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - function
+     - islands
+     - spares
+   * - ENG_EVENTS bits 0 to 2, the far-end term
+     - r07_c09, r06_c08
+     - 3 NAND2, 2 NOR2 (one as an inverter), 4 inverters, 1 OAI22
+   * - ``irq_far_end``
+     - r11_c09
+     - the flop, halfway between the engine and the control registers, as ``irq_engine_fail`` sits
+   * - ``far_end``, ``far_end_enable`` and their terms
+     - r13_c09, r14_c08
+     - 2 flops, 4 inverters, 2 AOI22, 1 OAI22, 1 NOR2
+   * - ``core_irq`` term
+     - r13_c09
+     - 2 NAND2 (one as an inverter), 1 OAI22
+   * - read word bit 4
+     - r15_c09
+     - 1 AOI22, 1 OAI22, 1 inverter
+
+A spare is chosen by its distance to the pins that it serves. Each old next-state net keeps a load, so no gate is left driving nothing.
+Two kinds of term run farther than the control units' reach of 10 um. The pulse from the engine to the control registers crosses 60 um, as the engine's other interrupt does, and the islands nearest the control registers hold one AOI22 and one OAI22 each, so the read word's term comes from the island 20 um north. The record of the stage run gives each distance and the slack through each touched pin.
+
+Source and build
+~~~~~~~~~~~~~~~~
+
+* rtl/, tb/, model/ and doc/ describe release 1.2.1. make builds the base layers of release 1.2 at its commit in a clone under the build folder, with the thread counts of the release, and its final DEF equals run39's. The metal-only stage then applies the change list to that build's routed database. Later changes to the flow never move the base.
+* Equivalence strips only the spares that stay free and renames each taken spare flop after the register that it holds. The head's synthesis keeps one register with its data on a tie cell (``u_engine.member_live[15]``, since a member count never exceeds 15) that the synthesis of 1.2 dropped, and the register-by-register step takes it as its tied value.
+* No cell is added, removed, moved or resized, and no clock net is touched. The spare flops keep their scan connections, so every chain keeps its length and order.
+* The stage routes every touched net again as a whole, so the masks of M1 to M7 and V1 to V6 change. M8, M9, V7 and V8 stay as they were.
+
+Sign-off
+~~~~~~~~
+
+The sign-off configuration of the head (``signoff/psw.toml``) is that of 1.2.1. It has the release's limits and bumps, a frozen start on the final DEF of the base build (base layers, pins, outline, ports and the layers above M7), goals of no cell added, removed, moved or resized, at most the 57 nets that the change list touches routed again, and workload power of at most 130 mW.
+Our own checks run on the fixed build as for 1.2, with the clock report against that of the base build, the spare check with the taken spares counted as used, and the port slack by group.
+
 Test
 ----
 
