@@ -97,6 +97,13 @@ Inside the block, the ECO stage keeps 10 ps of hold slack on the extracted wires
 The budgets assume a BUFx4 driver on every input, 5 fF on every output and 10 fF on the AHB-Lite outputs.
 Every input meets a register after at most a few gates, and every output comes straight from a register, so the block's own share of each path is mostly wire.
 
+The port slack that the chip sees is not fixed from one layout of the block to the next.
+The budgets count from a reference register near the mean clock arrival, and that register's arrival moves with the tree: by about a ps with the wires of a metal-only fix, and by several ps between layouts (two registers picked from one layout of flow run run12 were 7.3 ps apart).
+A later arrival takes that much setup slack from every input and hold slack from every output, and gives it to the others.
+In flow run run39 the tightest groups are hold on the AHB-Lite inputs (10.5 ps at FF), hold on the scan inputs (15.3 ps) and on ``ing_block`` (17.0 ps), and setup on the scan inputs and outputs in the functional mode (28.3 and 39.2 ps at SS). Every other group keeps more than 30 ps.
+The chip should therefore count on each group's margin less a few ps, and should time its own side of the AHB-Lite and scan inputs for hold with that in mind.
+``make port_slack`` gives these figures for any build, and each release's run records list them.
+
 Clocks
 ------
 
