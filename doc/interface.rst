@@ -317,6 +317,7 @@ Control
 ~~~~~~~
 
 Control registers and map writes answer exactly 4 core cycles after the access reaches the core.
+A write to a control register takes effect at the second rising edge of ``clk_core`` after the access reaches the core. An event that sets an IRQ_STATUS bit at that edge meets the write to it.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +412,7 @@ Control registers and map writes answer exactly 4 core cycles after the access r
      - 4 FAR_END
      - 0
      - W1C
-     - the engine found an invalid far-end APS word. Set one core cycle after each decision that sets ENG_EVENTS bit 1, and by the same decisions
+     - the engine found an invalid far-end APS word. Set by the decisions that set ENG_EVENTS bit 1, one core cycle after the edge at which each sets that bit
    * - 0x0114
      - IRQ_MASK
      - 3:0
@@ -601,7 +602,7 @@ A state access to a client that has no slot on a port whose every slot belongs t
 Protection engine
 ~~~~~~~~~~~~~~~~~
 
-Registers answer 6 core cycles after the access reaches the core. A ROW_COMMAND write answers after 7, because it checks its group's state from a flop. REQUEST_WORD reads and REQUEST_COMMAND writes wait for event slot B of the engine's frame and answer within 23 cycles.
+Registers answer 6 core cycles after the access reaches the core, and a register write takes effect at the fourth rising edge of ``clk_core`` after it, so an event that sets an ENG_EVENTS bit at that edge meets a write to ENG_EVENTS. A ROW_COMMAND write answers after 7, because it checks its group's state from a flop. REQUEST_WORD reads and REQUEST_COMMAND writes wait for event slot B of the engine's frame and answer within 23 cycles.
 Until the clear after a core reset has ended (ENG_STATUS bit 0), every access but a read of ENG_STATUS ends with ERROR.
 Unlisted addresses in 0xA000 to 0xBFFF end with ERROR.
 
