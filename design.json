@@ -76,7 +76,10 @@
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
       "+test=oam",
-      "+test=protect"
+      "+test=protect",
+      "+test=commit +far_end_fault",
+      "+test=eng_events",
+      "+test=far_end_irq"
     ]
   },
   "spec": "doc/plan.rst",

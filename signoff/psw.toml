@@ -150,3 +150,39 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/engine_row_clear_lost.patch"
 fails = "bench"
+
+# RELEASE 1.2.1 FAULTS
+# a write to ENG_EVENTS drops an event of its cycle again, as in release 1.2
+[[fault]]
+patch = "tests/cases/release121_eng_events_write_drops_event.patch"
+fails = "bench"
+
+# bit 4 of the IRQ_STATUS read word is lost
+[[fault]]
+patch = "tests/cases/release121_irq_status_bit4_lost.patch"
+fails = "bench"
+
+# FAR_END and FAR_END_ENABLE no longer reach core_irq
+[[fault]]
+patch = "tests/cases/release121_core_irq_far_end_lost.patch"
+fails = "bench"
+
+# a write to IRQ_STATUS clears FAR_END whatever its data bit 4
+[[fault]]
+patch = "tests/cases/release121_far_end_clear_ignores_data.patch"
+fails = "bench"
+
+# FAR_END_ENABLE comes out of reset set
+[[fault]]
+patch = "tests/cases/release121_far_end_enable_reset.patch"
+fails = "bench"
+
+# IRQ_MASK bit 4 masks FAR_END, as bits 3:0 mask theirs
+[[fault]]
+patch = "tests/cases/release121_far_end_enable_as_mask.patch"
+fails = "bench"
+
+# a write to IRQ_MASK leaves bit 4 as it was
+[[fault]]
+patch = "tests/cases/release121_irq_mask_bit4_not_written.patch"
+fails = "bench"

@@ -75,6 +75,7 @@ module psw_tb;
   // BENCH STATE
   string test_name;
   int seed;
+  bit far_end_fault;
   psw_model model;
   psw_maps shadow;
   longint cycle;
@@ -89,6 +90,7 @@ module psw_tb;
   `include "psw_tb_engine.svh"
   `include "psw_tb_plans.svh"
   `include "psw_tb_tests.svh"
+  `include "psw_tb_events.svh"
 
   // CHECKS
   function automatic void fail(string message);
@@ -171,6 +173,7 @@ module psw_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    far_end_fault = $test$plusargs("far_end_fault");
     void'($urandom(seed));
     errors = 0;
     cycle = -1;

@@ -21,6 +21,7 @@
   localparam int IRQ_STROBE_MISSING = 1;
   localparam int IRQ_ENGINE_FAIL = 2;
   localparam int IRQ_OAM = 3;
+  localparam int IRQ_FAR_END = 4;
 
   localparam logic [15:0] SHADOW_BASE = 16'h2000;
   localparam logic [15:0] ACTIVE_BASE = 16'h4000;

@@ -870,6 +870,9 @@
 
     bring_up();
     traffic_all(MODE_TAGGED);
+    // the same checks while the far end sends an invalid word, as software of release 1.2 meets it
+    if (far_end_fault)
+      far_end_fault_start();
     set_multiframe(2);
     toggle_maps(first, second);
     commit_with_lead(first, 30, "toggle A");
@@ -961,6 +964,8 @@
     check_active(first);
     read_expect(REG_COMMIT_COUNT, 32'(model.commits_taken), 32'hffff);
     register_map();
+    if (far_end_fault)
+      far_end_fault_check();
     rounds(2);
   endtask
 
@@ -1826,6 +1831,24 @@
     end
   end
 
+  initial begin
+    wait (test_start);
+    if (test_name == "eng_events") begin
+      void'($urandom(seed));
+      test_eng_events();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "far_end_irq") begin
+      void'($urandom(seed));
+      test_far_end_irq();
+      test_done = 1;
+    end
+  end
+
   task automatic run_test(string name);
     test_known = 0;
     test_known |= (name == "workload");
@@ -1836,6 +1859,8 @@
     test_known |= (name == "oam");
     test_known |= (name == "commit");
     test_known |= (name == "protect");
+    test_known |= (name == "eng_events");
+    test_known |= (name == "far_end_irq");
     if (!test_known) begin
       fail($sformatf("unknown test %s", name));
       return;
