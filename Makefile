@@ -264,6 +264,7 @@ equiv: $(BUILD)/final/psw.def $(BUILD)/synth/psw.v
 # spare cell that the fix takes turned into another function. No answer (exit 2) fails the case
 # like any other exit. Arguments: case, the command that writes the faulty netlist (given its
 # path last), the point, final and synthesized netlists for the proof, and the first step's exit.
+EQUIV_SPARE_POINT := u_maps.u_ctrl_regs.cfg_rdata[4]
 define equiv_case
 	$(2) $(BUILD)/equiv_fault/$(1).v
 	@status=0; $(EQUIV_FIX) $(EQUIVALENCE) $(4) $(5) $(BUILD)/synth/stages $(BUILD)/equiv_fault/$(1) $(RTL) \
@@ -491,7 +492,8 @@ unit_map: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call run_stage,unit_map,DATABASE=$(BUILD)/final.odb OUT=$(BUILD)/units.csv REPORT=$(REPORTS)/units.rpt $(LAYOUT) flow/unit_map.tcl)
 	$(call run_stage,route_usage,DATABASE=$(BUILD)/final.odb OUT=$(BUILD)/route_usage.csv REPORT=$(REPORTS)/route_usage.rpt $(LAYOUT) flow/route_usage.tcl)
-	python3 flow/unit_picture.py placement $(BUILD)/units.csv "$(RUN) final|cells by unit" $(REPORTS)/psw_placement.png
+	python3 flow/unit_picture.py placement $(BUILD)/units.csv "$(RUN) final|cells by unit" $(REPORTS)/psw_placement.png \
+	  $(BUILD)/spares.csv $(FIX)/changes.txt
 	python3 flow/unit_picture.py congestion $(BUILD)/units.csv $(BUILD)/route_usage.csv $(REPORTS)/congestion_repair.rpt \
 	  "$(RUN) final|global route" $(REPORTS)/psw_congestion.png
 	@if DATABASE=$(BUILD)/final.odb OUT=$(LOGS)/unit_map_fault.csv REPORT=$(LOGS)/unit_map_fault.rpt CASE=tests/cases/unit_map_patterns.tcl \

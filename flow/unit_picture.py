@@ -37,6 +37,7 @@ GLYPHS = {
 
 BLACK = (0, 0, 0)
 GREY = (150, 150, 150)
+TAKEN = (255, 215, 0)
 
 
 class Canvas:
@@ -152,8 +153,22 @@ def draw_frame(canvas, frame, shapes, memory_fill):
         canvas.text(x1 + 8, (low + high) // 2 - 3, str(port), 1, GREY)
 
 
-def placement(units_path, title, out_path):
+def read_taken(spares_path, changes_path):
+    with open(changes_path) as listing:
+        names = {line.split()[1] for line in listing if line.split()[:1] == ["take"]}
+    places = []
+    with open(spares_path, newline="") as stream:
+        for row in csv.DictReader(stream):
+            if row["name"] in names:
+                places.append((int(row["x"]) / 1000.0, int(row["y"]) / 1000.0))
+    if len(places) != len(names):
+        sys.exit(f"unit_picture: {len(names) - len(places)} spares of {changes_path} are not in {spares_path}")
+    return places
+
+
+def placement(units_path, title, out_path, spares_path=None, changes_path=None):
     shapes = read_units(units_path)
+    taken = read_taken(spares_path, changes_path) if changes_path else []
     frame = Frame(shapes["die"][0][0], 760, 20)
     legend = frame.width + 2 * frame.margin + 10
     canvas = Canvas(legend + 290, frame.height + 2 * frame.margin)
@@ -199,6 +214,13 @@ def placement(units_path, title, out_path):
             row = int(frame.y(y + height / 2.0))
             canvas.fill(column - 1, row - 1, column + 2, row + 2, colours[unit])
 
+    # Spares that a fix takes, as squares of 7 x 7 pixels with a black edge
+    for x, y in taken:
+        column = int(frame.x(x))
+        row = int(frame.y(y))
+        canvas.fill(column - 3, row - 3, column + 4, row + 4, TAKEN)
+        canvas.outline(column - 3, row - 3, column + 3, row + 3, BLACK)
+
     draw_frame(canvas, frame, shapes, lambda unit: blend(colours.get(unit, GREY), 0.2))
 
     y = frame.margin
@@ -209,6 +231,11 @@ def placement(units_path, title, out_path):
     for unit, label, colour in UNITS:
         canvas.fill(legend, y, legend + 14, y + 14, colour)
         canvas.text(legend + 22, y, label)
+        y += 24
+    if taken:
+        canvas.fill(legend, y, legend + 14, y + 14, TAKEN)
+        canvas.outline(legend, y, legend + 13, y + 13, BLACK)
+        canvas.text(legend + 22, y, "spares taken")
         y += 24
     canvas.fill(legend, y, legend + 14, y + 14, blend(GREY, 0.2))
     canvas.outline(legend, y, legend + 13, y + 13, BLACK)
@@ -294,12 +321,12 @@ def congestion(units_path, usage_path, report_path, title, out_path):
 
 
 USAGE = """usage:
-  unit_picture.py placement UNITS.csv TITLE OUT.png
+  unit_picture.py placement UNITS.csv TITLE OUT.png [SPARES.csv CHANGES.txt]
   unit_picture.py congestion UNITS.csv USAGE.csv CONGESTION.rpt TITLE OUT.png"""
 
 
 def main(arguments):
-    if len(arguments) == 4 and arguments[0] == "placement":
+    if len(arguments) in (4, 6) and arguments[0] == "placement":
         placement(*arguments[1:])
     elif len(arguments) == 6 and arguments[0] == "congestion":
         congestion(*arguments[1:])

@@ -1,5 +1,16 @@
 # Release 1.2.1 on the routed database of release 1.2 (flow run run39). A net written as
 # INSTANCE/PIN is the net of that pin in the start database.
+#
+# Each spare is the nearest free one of its kind to the pins that it serves. Where the stage's
+# report gives a pin farther than the control units' reach of 10 um, the reason is one of these:
+# - The net already runs past the island (_089372_, far_invalid, member_hit and the engine's
+#   rstn), so its new wire is a branch of about 6 um, as the report's net lengths show.
+# - The far-end pulse crosses from the engine (r07_c09) to the control registers (r13_c09), as
+#   the engine's other interrupt does, with its flop halfway (r11_c09).
+# - An island holds one AOI22 and one OAI22. FAR_END, FAR_END_ENABLE and core_irq take those of
+#   r13_c09 and r14_c08, 18 um apart, with the write decodes 8 to 12 um away, and the read
+#   word's term takes those of r15_c09, 20 um north of the read data flop, the next island with
+#   both.
 
 # ENG_EVENTS BIT 0
 # The flag's next state becomes its old next state or a failed step out of reset, which is
