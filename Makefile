@@ -30,7 +30,8 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 MEMORIES := fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256 fakeram7_256x32
 MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(BUILD)/macros/$(memory).lib)
-final: $(BUILD)/final/psw.gds $(BUILD)/final/psw.png $(MEMORY_LIBS)
+# The head RTL is synthesized for the equivalence proof of the fixed netlist.
+final: $(BUILD)/final/psw.gds $(BUILD)/final/psw.png $(MEMORY_LIBS) $(BUILD)/synth/psw.v
 
 # STAGE INPUTS
 # Each stage keeps a hash of its inputs and settings beside its output, and runs again
