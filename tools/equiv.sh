@@ -16,8 +16,8 @@ threads=${THREADS:-4}
 # runs in a real folder with its inputs one folder below.
 mkdir -p "$work"
 work=$(realpath "$work")
-rm -rf "$work/in" "$work/rtl" "$work/layout" "$work/settled" "$work/report.json" "$work/eqcheck.log"
-mkdir -p "$work/in" "$work/rtl/in" "$work/layout/in" "$work/settled/in"
+rm -rf "$work/in" "$work/rtl" "$work/layout" "$work/settled" "$work/points" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in" "$work/rtl/in" "$work/layout/in" "$work/settled/in" "$work/points/in"
 
 # LIBRARIES
 libraries=""
@@ -68,13 +68,49 @@ if [ -n "${SPARES_TAKEN:-}" ]; then
   done < "$SPARE_MAP"
 fi
 strip_netlist() {
-  TAKEN="$taken" RENAMES="$renames" perl -0pe 'BEGIN { %keep = map { $_ => 1 } split " ", $ENV{TAKEN};
-      %name = map { split /=/, $_, 2 } split " ", $ENV{RENAMES}; }
-    s/(module psw ?\([^;]*?)(,\s*scan_out\b|\bscan_out\s*,)/$1/;
-    s/^\s*output \[16:0\] scan_out;/ wire [16:0] scan_out;/m;
-    s/^ (?:FILLER|DECAP|TAPCELL)\w* \S+ \(\);\n//mg;
-    s/^ (SDFH\w*) (spare_r\d+_c\d+_flop) \(([^;]*)\);\n/my ($c, $s, $p) = ($1, $2, $3); if ($keep{$s}) { $name{$s} ? " $c $name{$s} ($p);\n" : " $c $s ($p);\n" } else { $p =~ m{\.QN\(([^()]+)\)} && (my $q = $1); $p =~ m{\.SI\(([^()]+)\)} && (my $i = $1); "assign $q = $i;\n" }/mge;
-    s/^ \w+ (spare_r\d+_c\d+_\w+) \([^;]*\);\n/$keep{$1} ? $& : ""/mge' "$1" > "$2"
+  TAKEN="$taken" RENAMES="$renames" python3 - "$1" "$2" <<'PYTHON'
+import os
+import re
+import sys
+
+source, target = sys.argv[1:]
+keep = set(os.environ["TAKEN"].split())
+names = dict(item.split("=", 1) for item in os.environ["RENAMES"].split())
+text = open(source).read()
+text = re.sub(r"(module psw ?\([^;]*?)(,\s*scan_out\b|\bscan_out\s*,)", r"\1", text, count=1)
+text = re.sub(r"^\s*output \[16:0\] scan_out;", " wire [16:0] scan_out;", text, count=1, flags=re.M)
+
+# Instances are read one at a time, from the line that opens one to the line that ends it.
+lines = text.split("\n")
+out = []
+index = 0
+opening = re.compile(r"^ (\w+) (spare_r\d+_c\d+_\w+) \(")
+filler = re.compile(r"^ (?:FILLER|DECAP|TAPCELL)\w* \S+ \(\);$")
+while index < len(lines):
+    line = lines[index]
+    match = opening.match(line)
+    if not match:
+        if not filler.match(line):
+            out.append(line)
+        index += 1
+        continue
+    block = [line]
+    while not block[-1].rstrip().endswith(");"):
+        index += 1
+        block.append(lines[index])
+    index += 1
+    cell, name = match.groups()
+    body = "\n".join(block)
+    if name in keep:
+        if name in names:
+            body = body.replace(f" {name} (", f" {names[name]} (", 1)
+        out.append(body)
+    elif name.endswith("_flop"):
+        scan_out = re.search(r"\.QN\(([^()]+)\)", body).group(1)
+        scan_in = re.search(r"\.SI\(([^()]+)\)", body).group(1)
+        out.append(f"assign {scan_out} = {scan_in};")
+open(target, "w").write("\n".join(out))
+PYTHON
   grep -q ' wire \[16:0\] scan_out;' "$2"
 }
 strip_netlist "$synthesized" "$work/rtl/in/psw.v"
@@ -122,6 +158,7 @@ golden = register.sub(replace, golden)
 open(golden_path, "w").write(golden)
 PYTHON
 ln "$work/layout/in/golden.v" "$work/layout/in/psw.v" "$work/settled/in/"
+ln "$work/layout/in/golden.v" "$work/layout/in/psw.v" "$work/points/in/"
 cp -al "$stages" "$work/rtl/in/stages" 2>/dev/null || cp -a "$stages" "$work/rtl/in/stages"
 
 # JOBS
@@ -181,6 +218,12 @@ cp -al "$stages" "$work/rtl/in/stages" 2>/dev/null || cp -a "$stages" "$work/rtl
   echo "log_file: 'eqcheck.log'"
 } > "$work/settled/job.yaml"
 
+# A settled search that finds no trace can still leave a difference that the register pairing
+# shows: the points job pairs the registers by name and lists each data point that differs, with
+# the values of its inputs. A point listed there refutes the register-by-register claim.
+sed 's/^budget_wall_s:.*/budget_wall_s: 900/' "$work/layout/job.yaml" > "$work/points/job.yaml"
+echo "search: points" >> "$work/points/job.yaml"
+
 # CHECKS
 # Only exit 0 is a proof. A difference gives 1, and a real fault can also end as 2 (no answer).
 check() {
@@ -219,7 +262,24 @@ check layout
 if [ "$status" -eq 2 ]; then
   check settled
   if [ "$status" -ne 1 ]; then
+    check points
     status=2
+    if python3 - "$work/points/report.json" <<'EOF'
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+points = []
+for reason in report.get("reasons", []):
+    if reason.get("code") == "points-left":
+        points += [item.split(" ", 1)[1] for item in reason.get("objects", []) if item.startswith("differs ")]
+for point in points:
+    print(f"equivalence, points: {point} differs under the pairing by name")
+sys.exit(0 if points else 1)
+EOF
+    then
+      status=1
+    fi
   fi
 fi
 exit "$status"
