@@ -84,25 +84,26 @@ Any violation fails the stage.
 
 Wires are compared as pieces (wire segments, vias and patches), so that a net whose paths the writer orders differently still compares equal.
 The count of nets with other wires is the figure that the fix's sign-off bounds as ``nets_rerouted``.
-``make metal_eco_case`` shows that the comparison fails on a copy of the trial's DEF with one cell moved by a site and one wire piece of an untouched net removed, and that the stage refuses each faulty list in ``tests/cases/metal_eco``.
+The comparison also counts the wire pieces and vias of the rerouted nets by layer, and lists the mask layers that differ.
+``make metal_eco_case`` shows that the comparison fails on a copy of the fixed DEF of release 1.2.1 with one cell moved by a site and one wire piece of an untouched net removed, and that the stage refuses each faulty list in ``tests/cases/metal_eco``.
 
 Trial change
 ------------
 
-The trial in ``tests/cases/eco_trial`` shows the stage on the 1.2 database before any real fix needs it.
+The trial in ``tests/cases/eco_trial`` shows the stage before a fix needs it. It started on run39 (run record eco_trial1) and now starts on the build of release 1.2.1 (run record eco_trial2), whose fix holds 27 of the spares.
 It is not released.
-It holds the RTL patch, the change list and the sign-off configuration, and ``make eco_trial`` runs the patch, the synthesis of the patched copy, the stage, the gating check and the clock report in ``build/eco_trial``.
+It holds the RTL patch, the change list and the sign-off configuration, and ``make eco_trial`` applies the patch to a copy of the head RTL, synthesizes it, and runs the stage, the gating check and the clock report in ``build/eco_trial``.
 ``make eco_trial_signoff`` runs its sign-off.
 
 The patch makes two changes in the maps unit:
 
-* A term in a control condition. ``write_valid`` of the shadow write register is also held low while a commit is armed, so that the copy never takes a map in the middle of a change.
-  On run39 the path into ``write_valid`` had 148.2 ps of setup slack at SS, 47 ps above the worst path of the maps' commit logic (100.9 ps) and 117 ps above the maps unit's worst, which is the lookup's read word (30.8 ps).
-  Two spare gates make it: a NAND2 of the old D and the QN of ``commit_armed``, and an inverter into D.
+* A term on the maps unit's nearest-critical path, the read word into ``cfg_rdata[4]`` (+25.2 ps at SS on 1.2.1). A map response clears bit 4 when a commit was armed in the cycle before (``armed_seen``, a register of ``commit_armed`` in a spare flop). An OAI22 drives the other input of the path's last gate, so the path loses 0.8 ps. A term in series would cost two more stages, about 49 ps by the path's own gate delays, which the path does not have.
 * An added register stage into a clock gate's enable. Port 0's ingress map loads active groups 0 and 1, which hold the first shadow block, in the cycle after a write into that block.
   The write is registered in ``follow_write`` on the running clock, and the copy gates' enable becomes ``copy_enable || follow_write``.
-  A spare flop holds ``follow_write``, with its D on the shadow block's gate enable and its clock on its own free-running leaf, and a spare NAND2 of the two QN outputs drives the enables of the five gates of groups 0 and 1 (the two gates of the RTL and the tree builder's three copies), which leave the release's enable net that the port's other groups keep.
+  A spare flop holds ``follow_write``, and a spare NAND2 of the two QN outputs drives the enables of the five gates of groups 0 and 1 (the two gates of the RTL and the tree builder's three copies).
   This is the first way that the plan allows for a term into a gate's enable: a flop on the running clock, with the extra cycle in the RTL.
+
+No touched path of either trial came under the hold margin, so the stage's hold repair has run only on a scratch copy. Its repair goes in front of the failing end, where a spare buffer on the read word path costs 51 ps of setup (eco_trial2).
 
 Sign-off of a fix
 -----------------
@@ -110,4 +111,4 @@ Sign-off of a fix
 ``tests/cases/eco_trial/psw_eco_trial.toml`` includes the release's limits and bumps and repeats its modes, macros, scan and crossing entries.
 Its files are the patched netlist and the stage's views, its design file is the patched copy's, written into the build by ``make eco_trial``, and its ``[frozen]`` table keeps the base layers, pins, outline and ports of the start.
 Its goals allow no cell added, removed, moved or resized, and no more nets routed again than the list touches.
-A real fix follows the same pattern, with its patch in ``eco/``.
+The fix of release 1.2.1 follows the same pattern: its change list and map are in ``eco/release_1.2.1``, and its configuration is the head's ``signoff/psw.toml`` (plan, section Release 1.2.1).
