@@ -433,7 +433,7 @@ A write to a control register takes effect at the second rising edge of ``clk_co
      - ERROR on read and write
 
 IRQ_STATUS bits are sticky, and an event in the cycle of its clear wins.
-``ahb_irq`` follows a change of IRQ_STATUS or IRQ_MASK by one core cycle and two to three fabric cycles, for bit 4 as for bits 3:0.
+``ahb_irq`` follows a change of IRQ_STATUS or IRQ_MASK, for bit 4 as for bits 3:0, at the second or third rising edge of ``clk_fab`` after the ``clk_core`` edge that follows the change, by the phase of the two clocks.
 
 FAR_END and FAR_END_ENABLE are new in release 1.2.1. Software written for release 1.2 writes IRQ_MASK as whole values with bit 4 clear, so FAR_END never reaches ``ahb_irq`` for it, and its handler sees bits 3:0 as before. Such software should ignore IRQ_STATUS bit 4 on read and may leave it set.
 
