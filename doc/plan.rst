@@ -1450,8 +1450,24 @@ After every fabric reset the testbench starts two writes to OAM_SD_WINDOW whose 
      - ROW_DATA and MEMBER_MAP entries of every port read back. CV and APS on an idle protection path, and their counts over 12 multiframes of 4 rounds with CV_PERIOD 1 and 3, on that path and on a second one of port 7. Forced bridges of 1-slot, 5-slot and 2-slot members and their release. MS below FS, EXER and lockout (also of a group without members), a row write to a bridged group, and a far-end request on a member above N. A 1-slot bridge that shares internal slot 24, and a 2-slot bridge whose second pair shares it after the first pair has claimed another slot, both with the shadow read back. A higher request while a patch waits for its commit. The far end's bridged field selecting the protection path, and the release of both ends with the selector first, in group 0 and again in group 62 over a second path. Three bridges from one fully loaded input (two shared, one that cannot be placed) and one found by the search in group 35, which then refuses a row write. A core reset with a member bridged, a move of the bridge pending and a fail bit set, after which every group state, both fail registers, the member and protection entries of every group in use and two group rows read as on a fresh block, then the same request again. Eight SF events to one group in one cycle and the failed step of that group, whose protection path has no slots. Wait-to-restore after an SF, and an SF of a client without a member entry.
      - R1, R3, R4, R5, R8, S2, S3, S6
      - passes
+   * - ``commit +far_end_fault``
+     - The ``commit`` run with a group whose far end keeps sending an invalid APS word, so that FAR_END is raised at every visit of the group, while the interrupt checks of release 1.2 run unchanged with IRQ_MASK written as 1.2 software writes it (0xF, 0xB, 0xE).
+     - R21
+     - passes
+   * - ``eng_events``
+     - Writes of 0x0, 0x1, 0x2 and 0x4 to ENG_EVENTS placed on the core edges around each kind of engine event (failed step, invalid far-end word, OAM event without a member entry), with ENG_EVENTS and IRQ_STATUS read after each. From the last write that a flag survives and the write-effect edges of the interface, the edge at which FAR_END is set, a clear of FAR_END at that edge (kept) and one edge later (cleared), and ``ahb_irq`` after each change in all 25 phases of the two clocks.
+     - R20
+     - passes
+   * - ``far_end_irq``
+     - IRQ_MASK after reset (0xF) and after writes of 0x1F, 0x10, 0xF and 0xB, ``ahb_irq`` with FAR_END enabled and masked in each of 8 phases, an engine failure under mask 0xB with a far-end fault, and the core reset, the fabric reset and both, with an access in the first cycle after each.
+     - R21
+     - passes
 
-All nine runs pass in Verilator (24 s together on a loaded machine, 20.6 s in sign-off, with 4.8 s for ``reset_fab`` and 5.5 s for ``protect``) and in the simulator, so no miss is listed.
+The bench places an access on a chosen core edge from the pins alone: the crossing starts an access on the second rising edge of ``clk_fab`` after its address phase, and the interface gives the edge at which each unit's write takes effect.
+``eng_events`` and ``far_end_irq`` fail on the RTL of release 1.2 (a write of 0x0, 0x2 or 0x4 in the cycle of a failed step leaves ENG_EVENTS bit 0 clear, IRQ_STATUS has no bit 4 and IRQ_MASK reads 0xF after a write of 0x1F). Nine planted faults on the new lines of 1.2.1 each fail at least one run (``tests/cases/release121_*.patch``, the fault list of the sign-off configuration).
+Two weaknesses remain. ``ahb_irq`` one core cycle late stays inside its window, and FAR_END set one edge late while its clear wins can't be told from the specified behaviour by single clear writes.
+
+The first nine runs pass in Verilator (24 s together on a loaded machine, 20.6 s in sign-off, with 4.8 s for ``reset_fab`` and 5.5 s for ``protect``) and in the simulator, so no miss is listed.
 Runs ``reset_fab`` and ``workload`` also pass from 16 random start states in Verilator and 8 in the simulator, with no assertion failing.
 In the simulator a run fails on the simulator's own exit status as well as on its last line, since an assertion that fails there prints an error and the run goes on. A design copy with an assertion that always fails was seen to fail so.
 The group's fail bit and APS word are read one sweep, the decision and the longest step after its SF events have reached the request words, and the working paths stay without CV until then.

@@ -186,3 +186,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/release121_irq_mask_bit4_not_written.patch"
 fails = "bench"
+
+# a FAR_END event in the cycle of its clear is lost
+[[fault]]
+patch = "tests/cases/release121_far_end_loses_to_clear.patch"
+fails = "bench"
+
+# core_irq is two core cycles late, so ahb_irq leaves its window
+[[fault]]
+patch = "tests/cases/release121_core_irq_late.patch"
+fails = "bench"

@@ -26,8 +26,16 @@
   // clocks never have edges closer than 10 ps, so the count is exact.
   localparam int CROSS_FAB_EDGES = 2;
 
+  // write effect in core edges after the access reaches the core
+  localparam int CONTROL_WRITE_EDGES = 2;
+  localparam int ENGINE_WRITE_EDGES = 4;
+
   function automatic longint core_edge_after(realtime t);
     return longint'($floor((t - core_period / 2.0) / core_period)) + 1;
+  endfunction
+
+  function automatic realtime core_edge_time(longint x);
+    return core_period / 2.0 + core_period * real'(x);
   endfunction
 
   function automatic longint core_now();
@@ -107,6 +115,8 @@
   longint ev_next;  // failed steps: next instance to use
   longint ev_grid;  // APS changes: a due time on the grid
   longint ev_offset;  // APS changes: from the due time to the instance
+  int ev_last_kept;  // last edge at which the bit survived its clear
+  longint far_end_edge;  // an edge at which FAR_END is set
   logic [15:0] ev_aps;
   localparam int EVENT_LEAD = 170;
   localparam int APS_GRID = 40;
@@ -417,6 +427,7 @@
         high = middle;
     end
     last_kept = low;
+    ev_last_kept = last_kept;
 
     // every value at every edge of the window
     foreach (values[i])
@@ -474,6 +485,126 @@
       foreach (values[i])
         $display("BENCH %s: %s, write %h at edges %0d to %0d, event's cycle within (bit kept to edge %0d)",
                  test_name, label, values[i], last_kept - 1, last_kept + 2, last_kept);
+  endtask
+
+  // FAR_END AT ITS OWN EDGE
+  // The last ENG_EVENTS clear that bit 1 survives takes effect at the edge
+  // at which the decision sets the bit, so FAR_END is due one edge later.
+  // Edges are those of the bench, whose count may differ from the core's by a
+  // constant of the crossing, and that constant cancels between the two
+  // registers.
+  function automatic longint far_end_offset(longint x);
+    longint offset;
+    offset = ((x - far_end_edge) % 512 + 512) % 512;
+    return (offset > 256) ? offset - 512 : offset;
+  endfunction
+
+  // A clear of FAR_END that takes effect at its edge loses to the event, and
+  // one that takes effect an edge later clears it. Runs on the located
+  // instances of ENG_EVENTS bit 1.
+  task automatic far_end_clear_trials();
+    int delta, tries, errors_before;
+    bit kept, done;
+    string outcome [2];
+    outcome = '{"cleared", "kept"};
+    errors_before = errors;
+    ev_address = REG_IRQ_STATUS;
+    ev_bit = IRQ_FAR_END;
+    delta = int'(far_end_edge - ev_base) - CONTROL_WRITE_EDGES;
+    for (int later = 0; later < 2; later++) begin
+      tries = 0;
+      do begin
+        event_trial(32'h10, delta + later, kept, done);
+        tries++;
+      end while (!done && tries < 40);
+      if (!done)
+        fail($sformatf("FAR_END: no instance took a clear at %0d edges", delta + later));
+      else if (kept != (later == 0))
+        fail($sformatf("FAR_END: a clear taking effect %0d edge(s) after ENG_EVENTS bit 1 is set %s it, want %s",
+                       1 + later, outcome[kept], outcome[!kept]));
+    end
+    if (errors == errors_before)
+      $display("BENCH %s: FAR_END due at edge %0d, kept by a clear taking effect there, cleared by one an edge later",
+               test_name, far_end_edge);
+  endtask
+
+  // AHB_IRQ TIMING
+  // ahb_irq follows a change of IRQ_STATUS or IRQ_MASK at core edge x by one
+  // core cycle and two to three fabric cycles. The bench reads that as the
+  // second or third rising edge of clk_fab after core edge x + 1, because
+  // the count of core edges may differ from the core's own by a constant of
+  // the crossing and a window of whole fabric cycles in time would depend on
+  // it.
+  realtime irq_delay_low;
+  realtime irq_delay_high;
+  int irq_changes;
+
+  function automatic realtime irq_early(longint x);
+    return core_edge_time(x) + core_period + fab_period;
+  endfunction
+
+  // First change of ahb_irq away from level before limit, or -1
+  task automatic irq_change(bit level, realtime limit, output realtime changed);
+    changed = -1;
+    while (changed < 0 && $realtime < limit) begin
+      @(ahb_irq or posedge clk_fab);
+      if (ahb_irq !== level)
+        changed = $realtime;
+    end
+  endtask
+
+  function automatic void irq_follow(longint x, bit level, bit want, realtime changed, string what);
+    realtime delay;
+    delay = changed - core_edge_time(x);
+    if (model.verbose)
+      $display("[bench] %s: ahb_irq from %b at %0.3f ns, core edge %0d at %0.3f ns", what, level, changed, x,
+               core_edge_time(x));
+    if (level == want) begin
+      if (changed >= 0)
+        fail($sformatf("%s: ahb_irq left %b %0.3f ns after core edge %0d, want no change", what, level, delay, x));
+      return;
+    end
+    if (changed < 0) begin
+      fail($sformatf("%s: ahb_irq still %b %0.3f ns after core edge %0d", what, level, irq_early(x)
+                     + 2.0 * fab_period - core_edge_time(x), x));
+      return;
+    end
+    if (changed < irq_early(x) + 0.001 || changed > irq_early(x) + 2.0 * fab_period + 0.001)
+      fail($sformatf("%s: ahb_irq changed %0.3f ns after the change at core edge %0d, want %0.3f to %0.3f ns",
+                     what, delay, x, irq_early(x) - core_edge_time(x), irq_early(x) + 2.0 * fab_period
+                     - core_edge_time(x)));
+    if (irq_changes == 0 || delay < irq_delay_low)
+      irq_delay_low = delay;
+    if (irq_changes == 0 || delay > irq_delay_high)
+      irq_delay_high = delay;
+    irq_changes++;
+  endfunction
+
+  function automatic void irq_figures();
+    if (irq_changes > 0)
+      $display("BENCH %s: ahb_irq followed %0d changes by %0.3f to %0.3f ns", test_name, irq_changes, irq_delay_low,
+               irq_delay_high);
+  endfunction
+
+  // ahb_irq rises after FAR_END is set and falls after each clear. The
+  // sweep of 512 cycles steps 12 core cycles through the 25 of the clocks'
+  // common period, so 25 visits meet every phase.
+  task automatic far_end_irq_trials(int visits);
+    longint set_edge, j;
+    realtime changed;
+    write_ok(REG_IRQ_MASK, 32'h1f);
+    for (int n = 0; n < visits; n++) begin
+      j = (core_now() + EVENT_LEAD - far_end_edge + 511) / 512;
+      set_edge = far_end_edge + j * 512;
+      irq_write(REG_IRQ_STATUS, 32'h10, 1'b0, "FAR_END cleared ahead of a visit");
+      if (core_now() + 2 > set_edge) begin
+        fail($sformatf("bench: FAR_END at core edge %0d came before the bench was ready", set_edge));
+        continue;
+      end
+      irq_change(1'b0, irq_early(set_edge) + 6.0 * fab_period, changed);
+      irq_follow(set_edge, 1'b0, 1'b1, changed, $sformatf("FAR_END set at core edge %0d", set_edge));
+    end
+    write_ok(REG_IRQ_MASK, 32'hf);
   endtask
 
   // SETTINGS OF EACH KIND
@@ -571,6 +702,8 @@
     locate_train(4);
     values = '{32'h0, 32'h1, 32'h4, 32'h2};
     event_sweep(values, 32'h2, "ENG_EVENTS, invalid far-end word");
+    far_end_edge = ev_base + ev_last_kept + ENGINE_WRITE_EDGES + 1;
+    far_end_clear_trials();
 
     // FAR_END: set by the same decisions, sticky, and it wins over its clear
     ev_address = REG_IRQ_STATUS;
@@ -578,6 +711,13 @@
     locate_train(2);
     values = '{32'h0, 32'h0f, 32'h10};
     event_sweep(values, 32'h10, "IRQ_STATUS FAR_END");
+    if (far_end_offset(ev_base + ev_last_kept + CONTROL_WRITE_EDGES) != 0)
+      fail($sformatf("IRQ_STATUS FAR_END: the last clear it survives takes effect %0d edges from its predicted edge",
+                     far_end_offset(ev_base + ev_last_kept + CONTROL_WRITE_EDGES)));
+
+    // ahb_irq from FAR_END set and cleared, in every phase
+    far_end_irq_trials(25);
+    irq_figures();
     far_end_on(0, 0);
     rounds(2 * SWEEP_ROUNDS);
     write_ok(REG_IRQ_STATUS, 32'h10);
@@ -606,31 +746,26 @@
 
 
   // RUN FAR_END_IRQ
-  // ahb_irq after a write to IRQ_STATUS or IRQ_MASK keeps its old level while
-  // the write crosses, and has its new one three fabric cycles after the
-  // reply, which leaves the core four cycles after the write. It then holds.
-  task automatic irq_write(logic [15:0] address, logic [31:0] data, bit want, string what);
-    bit level_before;
-    int ticket, waited;
+  // A write to IRQ_STATUS or IRQ_MASK placed on a falling edge of clk_fab
+  // (phase is that edge modulo 8, -1 for the next one), with ahb_irq timed
+  // from the edge at which the write takes effect. It then holds.
+  task automatic irq_write(logic [15:0] address, logic [31:0] data, bit want, string what, int phase = -1);
+    bit level_before, error;
+    longint m, landed;
+    realtime changed;
     logic [31:0] unused;
-    bit error;
     level_before = ahb_irq;
-    ticket = ahb_post(1'b1, address, data);
-    waited = 0;
-    while (ahb_completed < ticket) begin
-      @(negedge clk_fab);
-      waited++;
-      if (waited <= 2 && ahb_irq !== level_before)
-        fail($sformatf("%s: ahb_irq changed in fabric cycle %0d of the write, before it reached the core", what,
-                       waited));
-    end
-    ahb_wait(ticket, unused, error);
+    m = fab_fall_index($realtime + fab_period / 2.0 + 0.2);
+    while (phase >= 0 && m % 8 != phase)
+      m++;
+    landed = fall_core_edge(m);
+    fork
+      access_at(m, 1'b1, address, data, unused, error);
+      irq_change(level_before, irq_early(landed + CONTROL_WRITE_EDGES) + 6.0 * fab_period, changed);
+    join
     if (error)
       fail($sformatf("%s: write %h to %h ended with ERROR", what, data, address));
-    repeat (3)
-      @(negedge clk_fab);
-    if (ahb_irq !== want)
-      fail($sformatf("%s: ahb_irq is %b three fabric cycles after the reply, want %b", what, ahb_irq, want));
+    irq_follow(landed + CONTROL_WRITE_EDGES, level_before, want, changed, what);
     repeat (8) begin
       @(negedge clk_fab);
       if (ahb_irq !== want)
@@ -720,6 +855,12 @@
     irq_hold(1'b0, 2 * 512, "FAR_END set, IRQ_MASK 0x0");
     irq_write(REG_IRQ_MASK, 32'h1f, 1'b1, "FAR_END enabled again");
 
+    // bit 4 off and on again in each phase of the two clocks
+    for (int phase = 0; phase < 8; phase++) begin
+      irq_write(REG_IRQ_MASK, 32'hf, 1'b0, $sformatf("FAR_END off in phase %0d", phase), phase);
+      irq_write(REG_IRQ_MASK, 32'h1f, 1'b1, $sformatf("FAR_END enabled in phase %0d", phase), phase);
+    end
+
     // its clear drops the level until the next decision raises it again
     write_ok(REG_IRQ_STATUS, 32'h10);
     rounds(2 * SWEEP_ROUNDS);
@@ -802,6 +943,7 @@
     far_end_state_cleared("both resets");
     check_ignored_writes("both resets with FAR_END set");
     restore_multiframe();
+    irq_figures();
     rounds(2);
   endtask
 
