@@ -384,7 +384,8 @@ define signoff_run
 endef
 
 # The early run reads the placed base layers, which the fix keeps.
-early: base_ci
+early: base
+	$(BASE_MAKE) build/psw/place.def
 	$(call signoff_run,ci-early,--early $(BASE)/place.def)
 
 # The function checks at head, the base layers through detailed routing with their checks, the
