@@ -6,11 +6,11 @@ psw,core_area_um2,53920.3
 psw,die_area_um2,55973.2
 psw,excepted_endpoints,416
 psw,exceptions,11
-psw,hold_slack_ns,0.009428
+psw,hold_slack_ns,0.008735
 psw,max_delays_ns,5.88
 psw,period_ns,0.64
-psw,power_mw,123.4
+psw,power_mw,123.402
 psw,setup_slack_ns,0.01726
-psw,synth_cells,117848
-psw,timed_endpoints,159602
-psw,wire_length_um,1.32842e+06
+psw,synth_cells,118399
+psw,timed_endpoints,159608
+psw,wire_length_um,1.32881e+06
