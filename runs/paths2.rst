@@ -41,6 +41,6 @@ In the shift mode (10 ns) the ten worst setup ends are the crossing class, led b
 What the fix moved
 ------------------
 
-* The worst setup of the maps unit is now the fix's own term on bit 4 of the read word (+25.2 ps, from +115.4 through that pin in 1.2). The path OAM ends that set the block's margin are those of run39, unchanged by the fix.
+* The worst setup of the maps unit is now the fix's own term on bit 4 of the read word (+25.2 ps, from +115.4 through that pin in 1.2). In run39 it was the lookup into ``read_word[37]`` (+30.8 ps), which the fix does not touch. The path OAM ends that set the block's margin are those of run39.
 * The three taken flops are far from critical in setup (+348.2 ps into the pulse flop). In hold, FAR_END's flop takes the pulse over a 21 um wire and sits at +11.2 ps here, above the stage's margin of 10 ps, but at +8.7 ps in sign-off's extraction, which makes it the block's worst hold end.
-* Every other class is within 0.1 ps of run39.
+* Every other class is within 0.2 ps of run39.
