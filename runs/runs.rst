@@ -408,3 +408,23 @@ Area is the standard-cell area with the memories, from the placer.
      - 0
      - 36,475
      - eco_trial1.rst
+   * - run40
+     - clean clone of f4be956: the base layers of 1.2 built at 7caafe1 (final DEF equal to run39's) and the change list of 1.2.1 applied by the metal-only stage
+     - final (metal-only ECO)
+     - +17.3 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - none
+     - 0
+     - 36,475
+     - eco_fix1.rst, signoff13, signoff14 (release 1.2.1)
+   * - eco_trial2
+     - the trial change applied to run40 by the metal-only stage (not released)
+     - final (metal-only ECO)
+     - +17.3 (sign-off, part)
+     - 0
+     - +8.7 (sign-off, part)
+     - none
+     - 0
+     - 36,475
+     - eco_trial2.rst
