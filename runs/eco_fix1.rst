@@ -293,3 +293,12 @@ On the fixed build in our working folder (the same final DEF as the clean clone'
 * Four-state reset: no control output unknown after either reset order. It fails on the lost reset of tests/cases.
 * Equivalence: both steps proved, the register-by-register step with each taken flop paired to its new register through the map (rtl 23 s, layout 8 s). The head's synthesis keeps ``u_engine.member_live[15]`` with its data on a tie cell, which the synthesis of 1.2 dropped, and the step takes it as 0. ``make equiv_fault`` refutes a taken AOI22 turned into an OAI22 at ``u_maps.u_ctrl_regs.cfg_rdata[4]``, through the points sweep, since the strict job and the settled search end undecided on it.
 * The stage refuses the seven faulty lists of tests/cases on the fixed database (two of them take spares of the fix), and its wire check fails on a copy of the fixed DEF with a moved cell and a cut wire.
+
+In the release run
+------------------
+
+signoff14's own checks on run40 all pass: measurements, clock report and its comparison with the base build's, gating check and its faults (2,151 gates at most one buffer level ahead of their flops, no enable register behind a gate), spare check, equivalence and its three fault cases, scan flush, four-state reset, views, abstract check (2.5 ps at most against the flat block), paths, port slack, unit map, power record and the stage's refusal cases.
+
+Power against 1.2, from the power record of signoff14 against signoff11 on the same workload run: 123.40 mW both, 123.402 against 123.400 mW, with switching power 1.9 uW higher and every kind of cell within 0.01 mW. The workload sends no invalid far-end word, so the new terms barely switch.
+
+The hand-off views' manifest sets each view beside release 1.2's: the GDS, the three Liberty views, the netlist and the SPEF differ, and the LEF, both SDC files and the three latency reports are the same files as 1.2's.
