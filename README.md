@@ -37,7 +37,7 @@ Sign-off figures rest on the kit's typical-only memory views and are estimates w
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 (the same three survivors) |
 | planted faults on the fix's lines | each fails the bench | | 9 of 9 |
 | coverage | 90% of lines and branches | 98.8%, 97.6% | 99.0% lines, 97.7% branches |
-| spare reach, control units / elsewhere | 10 um / 20 um | 9.8 um / 10.5 um (the README of 1.2 gave 9.4, from an earlier run) | the same; distances of the taken spares in eco_fix1 |
+| spare reach, control units / elsewhere | 10 um / 20 um | 9.8 um / 10.5 um (release 1.2 gave 9.4 here, a figure of an earlier run) | the same; distances of the taken spares in eco_fix1 |
 | cells | about 81,000 (estimate), at most 162,000 | 117,848 synthesized, 145,854 placed | 145,854 placed (the head RTL synthesizes to 118,399 cells) |
 
 What the fix took and changed (run record eco_fix1):
