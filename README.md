@@ -9,6 +9,7 @@ The block holds 42 SRAM macros and about 118,000 cells at the planned 40 interna
 
 This is **release 1.2.1**, and it is **signed off**. Release 1.2.1 is the first functional fix made in metal alone: on the base layers of release 1.2, unchanged, new wires and 27 spare cells make ENG_EVENTS keep an event that meets a write to it, and raise a new interrupt, FAR_END (IRQ_STATUS bit 4), when the engine finds an invalid far-end APS word. Software enables FAR_END with IRQ_MASK bit 4, which resets to 0, so software written for 1.2 sees the block as before (interface specification, section Registers).
 From a clean clone with an empty build folder, `make` builds the base layers of release 1.2 at its commit 7caafe1 in `build/base` (their final DEF equals run39's) and applies the fix's change list (`eco/release_1.2.1`) with the metal-only ECO stage: flow run `run40`. `make release` judged that build folder at the release commit 338ee4f as signoff14: SIGNOFF PASS with the release bars, the base layers and every layer above M7 frozen against run39, no cell added, removed, moved or resized, 57 nets rerouted, every figure within the record, and our own checks pass beside it. The record comes from `make signoff SIGNOFF_FLAGS=--record` on the same build (signoff13), whose faults check alone failed, stopped by a full disk, so 1.2.1 has one whole sign-off run that passes, the release run.
+A CI dry run of 602d060 (clean clone, empty HOME, `.ci/run`) passed in 23 minutes, with a base DEF equal to run39's and a fixed DEF equal to run40's; later commits change documents only.
 The table below comes from signoff14 unless a row names another run (run records eco_fix1, signoff13 and signoff14, the runs table and the sign-off record, all in runs/).
 What changed and what is open is in the release note (Purine-PSW release 1.2.1), the fix in the plan (section Release 1.2.1), the ECO stage in the note Metal-only ECOs, and what chip integration needs in the integration notes.
 Sign-off figures rest on the kit's typical-only memory views and are estimates where the memories take part.
