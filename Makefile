@@ -17,9 +17,9 @@ REPORTS := $(BUILD)/reports
 .PHONY: all synth floorplan place cts route eco eco_case final check check_route check_gating check_gating_case equiv equiv_fault
 .PHONY: check_spares check_spares_case
 .PHONY: early ci measure clock_report paths views gate_enables_case
-.PHONY: scan_flush four_state_reset unit_map abstract_check power_record power_record_case
+.PHONY: scan_flush four_state_reset unit_map abstract_check footprint power_record power_record_case
 .PHONY: signoff release full_signoff bumps clean FORCE
-.PHONY: metal_eco metal_eco_case eco_trial eco_trial_signoff base base_ci base_views port_slack clock_compare
+.PHONY: metal_eco metal_eco_case eco_trial eco_trial_signoff port_slack
 all: final
 
 synth: $(BUILD)/synth/psw.v
@@ -30,8 +30,7 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 MEMORIES := fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256 fakeram7_256x32
 MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(BUILD)/macros/$(memory).lib)
-# The head RTL is synthesized for the equivalence proof of the fixed netlist.
-final: $(BUILD)/final/psw.gds $(BUILD)/final/psw.png $(MEMORY_LIBS) $(BUILD)/synth/psw.v
+final: $(BUILD)/final/psw.gds $(BUILD)/final/psw.png $(MEMORY_LIBS)
 
 # STAGE INPUTS
 # Each stage keeps a hash of its inputs and settings beside its output, and runs again
@@ -42,6 +41,7 @@ $(BUILD)/place.inputs: $(BUILD)/floorplan.odb $(SETUP) flow/place.tcl flow/spare
 $(BUILD)/cts.inputs: $(BUILD)/place.odb $(SETUP) flow/cts.tcl flow/spares.tcl flow/clock_balance.tcl tools/flow.mk FORCE
 $(BUILD)/route.inputs: $(BUILD)/cts.odb $(SETUP) flow/route.tcl FORCE
 $(BUILD)/eco.inputs: $(BUILD)/route.odb $(SETUP) flow/eco.tcl tools/flow.mk FORCE
+$(BUILD)/final.inputs: $(BUILD)/eco.odb $(SETUP) flow/final.tcl FORCE
 
 $(BUILD)/%.inputs:
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
@@ -114,51 +114,10 @@ eco_case: $(BUILD)/route.odb
 	  echo "the case of tests/cases planted no violation"; exit 1; \
 	else echo "the ECO cleared the planted violations with no router DRC violation"; fi
 
-# BASE LAYERS OF RELEASE 1.2
-# Release 1.2.1 is a metal-only fix on the routed database of release 1.2. Those base layers
-# are built by make at the release's own commit, in a clone under the build folder, exactly as a
-# clean clone of that commit builds them, so that later changes to the flow never move them.
-# The stages from synthesis to the ECO stage above serve a layout of the head RTL from scratch,
-# which no release uses.
-BASE_COMMIT := 7caafe1b059cd1d2cedacada9de767fc68059ba2
-BASE_SRC := build/base/src
-BASE := $(BASE_SRC)/build/psw
-BASE_MAKE = $(MAKE) --no-print-directory -C $(BASE_SRC) BUILD=build/psw THREADS=8 INTERNAL_SLOTS=40
-FIX := eco/release_1.2.1
-
-$(BASE_SRC)/.git:
-	@if ! git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null; then \
-	  echo "this checkout lacks commit $(BASE_COMMIT) of release 1.2: fetch the whole history"; exit 1; fi
-	rm -rf $(BASE_SRC)
-	@mkdir -p $(dir $(BASE_SRC))
-	git clone --quiet --no-checkout . $(BASE_SRC)
-	git -C $(BASE_SRC) checkout --quiet $(BASE_COMMIT)
-
-base: $(BASE_SRC)/.git
-	@test "$$(git -C $(BASE_SRC) rev-parse HEAD)" = $(BASE_COMMIT) || { echo "$(BASE_SRC) is not at $(BASE_COMMIT)"; exit 1; }
-	@test -z "$$(git -C $(BASE_SRC) status --porcelain --untracked-files=no)" || { echo "$(BASE_SRC) has local changes"; exit 1; }
-	@echo "== base layers of release 1.2 at $(BASE_COMMIT)"
-	@$(BASE_MAKE) final
-
-# The flow through detailed routing and its checks, on the base layers.
-base_ci: base
-	$(BASE_MAKE) check_route eco_case check build/psw/place.def
-
-$(BASE)/final/psw.def: base ;
-
-# RELEASE 1.2.1
-# The change list of the fix is applied to the base layers by the metal-only stage, which
-# writes the final database and views into the build folder, as the flow's final stage did.
-$(BUILD)/fix.inputs: $(BASE)/final/psw.def $(FIX)/changes.txt flow/metal_eco.sh flow/metal_eco.tcl \
-  flow/metal_eco_timing.tcl flow/metal_eco_compare.py flow/merge_gds.py $(SETUP) FORCE
-
-$(BUILD)/final/psw.def: $(BUILD)/fix.inputs
-	@rm -rf $(BUILD)/final $(BUILD)/final.odb
-	@mkdir -p $(LOGS) $(REPORTS)
-	$(call run_stage,metal_eco,$(METAL_ECO) $(BASE) $(FIX)/changes.txt $(BUILD))
-	cp $(BASE)/spares.csv $(BUILD)/spares.csv
-	cp $(BASE)/reports/congestion_repair.rpt $(REPORTS)/congestion_repair.rpt
-	@tail -n 1 $(REPORTS)/compare.rpt
+# FINAL
+$(BUILD)/final/psw.def: $(BUILD)/final.inputs
+	@mkdir -p $(@D)
+	$(call run_stage,final,IN=$(BUILD)/eco.odb OUT=$(BUILD)/final.odb FINAL=$(@D) $(LAYOUT) flow/final.tcl)
 
 # FINAL VIEWS
 # The GDS merge and the picture use the open tools on the final DEF.
@@ -231,8 +190,7 @@ check_gating_case: $(BUILD)/final/psw.def
 # whole set, none missing, moved, resized or swapped, inputs tied, gate outputs open, the flops
 # clocked by a free-running leaf and on a chain, and the reach by unit, in reports/spares.rpt.
 # It must also fail on the faults that tests/cases plants, each under its own item.
-CHECK_SPARES = DATABASE=$(BUILD)/final.odb LIST=$(BUILD)/spares.csv USED="$$(awk '$$1 == "take" { print $$2 }' $(FIX)/changes.txt)" \
-  $(LAYOUT) flow/check_spares.tcl
+CHECK_SPARES = DATABASE=$(BUILD)/final.odb LIST=$(BUILD)/spares.csv $(LAYOUT) flow/check_spares.tcl
 check_spares: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call run_stage,check_spares,REPORT=$(REPORTS)/spares.rpt $(CHECK_SPARES))
@@ -252,23 +210,20 @@ check_spares_case: $(BUILD)/final/psw.def
 	done < $(SPARE_FAULTS).planted
 	@echo "the spare check failed on each fault of tests/cases, as it must"
 
-# The final netlist against the RTL, with the scan outputs left out of both. The spares that the
-# fix takes stay in the proof, and its map pairs each new register with its spare flop.
-EQUIV_FIX = SPARES_TAKEN=$(FIX)/changes.txt SPARE_MAP=$(FIX)/map.txt
+# The final netlist against the RTL, with the scan outputs left out of both.
 equiv: $(BUILD)/final/psw.def $(BUILD)/synth/psw.v
-	$(call run_stage,equiv,$(EQUIV_FIX) $(EQUIVALENCE) $(BUILD)/final/psw.v $(BUILD)/synth/psw.v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL))
+	$(call run_stage,equiv,$(EQUIVALENCE) $(BUILD)/final/psw.v $(BUILD)/synth/psw.v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL))
 	@tail -n 1 $(LOGS)/equiv.log
 
 # Each step must refute a faulty netlist from tests/cases and name the point that differs: the
 # first step a copy of the synthesized netlist with an inverted port driver, and the second a
-# copy of the final one, after the first step passes, with an inverted port driver and with a
-# spare cell that the fix takes turned into another function. No answer (exit 2) fails the case
-# like any other exit. Arguments: case, the command that writes the faulty netlist (given its
-# path last), the point, final and synthesized netlists for the proof, and the first step's exit.
-EQUIV_SPARE_POINT := u_maps.u_ctrl_regs.cfg_rdata[4]
+# copy of the final one, after the first step passes, with an inverted port driver. No answer
+# (exit 2) fails the case like any other exit. Arguments: case, the command that writes the faulty
+# netlist (given its path last), the point, final and synthesized netlists for the proof, and the
+# first step's exit.
 define equiv_case
 	$(2) $(BUILD)/equiv_fault/$(1).v
-	@status=0; $(EQUIV_FIX) $(EQUIVALENCE) $(4) $(5) $(BUILD)/synth/stages $(BUILD)/equiv_fault/$(1) $(RTL) \
+	@status=0; $(EQUIVALENCE) $(4) $(5) $(BUILD)/synth/stages $(BUILD)/equiv_fault/$(1) $(RTL) \
 	    > $(LOGS)/equiv_fault_$(1).log 2>&1 || status=$$?; \
 	  grep '^equivalence, ' $(LOGS)/equiv_fault_$(1).log; \
 	  if [ $$status -ne 1 ] || ! grep -q -F ': $(3)' $(LOGS)/equiv_fault_$(1).log \
@@ -280,7 +235,6 @@ equiv_fault: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(BUILD)/equiv_fault
 	$(call equiv_case,synth,sh tests/cases/equiv_fault.sh $(BUILD)/synth/psw.v ahb_hreadyout,ahb_hreadyout differs,$(BUILD)/final/psw.v,$(BUILD)/equiv_fault/synth.v,1)
 	$(call equiv_case,final,sh tests/cases/equiv_fault.sh $(BUILD)/final/psw.v 'egr_block[5]',egr_block[5] differs,$(BUILD)/equiv_fault/final.v,$(BUILD)/synth/psw.v,0)
-	$(call equiv_case,spare,sh tests/cases/equiv_spare_fault.sh $(BUILD)/final/psw.v spare_r15_c09_aoi22,$(EQUIV_SPARE_POINT),$(BUILD)/equiv_fault/spare.v,$(BUILD)/synth/psw.v,0)
 
 # METAL-ONLY ECO
 # A change list applied to a released build (ECO_START) with spare cells and new metal alone,
@@ -383,23 +337,20 @@ define signoff_run
 	  esac
 endef
 
-# The early run reads the placed base layers, which the fix keeps.
-early: base
-	$(BASE_MAKE) build/psw/place.def
-	$(call signoff_run,ci-early,--early $(BASE)/place.def)
+early: $(BUILD)/place.def
+	$(call signoff_run,ci-early,--early $(BUILD)/place.def)
 
-# The function checks at head, the base layers through detailed routing with their checks, the
-# fix on them with its own checks, and equivalence of the fixed netlist with the head RTL.
+# The function checks, the layout from synthesis through detailed routing with its checks, the
+# final layout's own checks, and equivalence of the final netlist with the RTL.
 ci:
 	$(call signoff_run,ci-function,--only $(CI_CHECKS))
 	$(MAKE) gate_enables_case
-	$(MAKE) base_ci
+	$(MAKE) check_route eco_case check
 	$(MAKE) final
 	$(MAKE) check_gating
 	$(MAKE) check_gating_case
 	$(MAKE) check_spares
 	$(MAKE) check_spares_case
-	$(MAKE) metal_eco_case
 	$(MAKE) equiv
 	$(MAKE) early
 
@@ -438,37 +389,36 @@ clock_report: $(BUILD)/final/psw.def
 	    tail -20 $(LOGS)/clock_report_fault.log; echo "clock report did not judge the low limits and the gate of tests/cases"; exit 1; \
 	  else echo "clock report failed the low limits and listed the gate of tests/cases, as it must"; fi
 
-# The clock report of the fix against that of release 1.2, which the base build writes: the same
-# lines, with every figure within 0.5 ps, since new signal wires beside the tree's wires change
-# their coupling a little. It must also fail on a copy with one arrival moved by 2 ps.
-clock_compare: clock_report base
-	$(BASE_MAKE) clock_report
-	@status=0; for mode in func shift; do \
-	  python3 flow/clock_compare.py $(BASE)/reports/clock_$$mode.rpt $(REPORTS)/clock_$$mode.rpt 0.5 \
-	    > $(LOGS)/clock_compare_$$mode.log 2>&1 || status=1; \
-	  grep -E '^(PASS|clock_compare)' $(LOGS)/clock_compare_$$mode.log; \
-	done; exit $$status
-	sh tests/cases/clock_moved.sh $(REPORTS)/clock_func.rpt $(LOGS)/clock_moved.rpt
-	@if python3 flow/clock_compare.py $(BASE)/reports/clock_func.rpt $(LOGS)/clock_moved.rpt 0.5 > $(LOGS)/clock_compare_fault.log 2>&1; then \
-	  echo "clock_compare passed the moved arrival of tests/cases"; exit 1; \
-	elif ! grep -q 'FAIL line .* moves by 2.0' $(LOGS)/clock_compare_fault.log; then \
-	  tail -5 $(LOGS)/clock_compare_fault.log; echo "clock_compare did not judge the moved arrival of tests/cases"; exit 1; \
-	else echo "clock_compare failed the moved arrival, as it must"; fi
-
 # The ten worst setup endpoints at SS and hold endpoints at FF in each mode, with the class of
-# each path and the worst path of every other class, in reports/paths_MODE.rpt. It must also fail
-# when a path fits no class, as with the emptied patterns of tests/cases.
+# each path and the worst path of every other class, in reports/paths_MODE.rpt, and the setup
+# margin of the control classes at SS. Both modes run whatever the first gives. It must also fail
+# when a path fits no class, as with the emptied patterns of tests/cases, and on the margin of
+# 1000 ps of tests/cases in every control class.
 PATHS = DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final/psw.spef $(LAYOUT) flow/path_classes.tcl
+CONTROL_CLASSES := engine loop|maps and commit|crossing|gate enable
 paths: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(call run_stage,paths_func,MODE=func REPORT=$(REPORTS)/paths_func.rpt $(PATHS))
-	$(call run_stage,paths_shift,MODE=shift REPORT=$(REPORTS)/paths_shift.rpt $(PATHS))
-	@if MODE=func REPORT=$(LOGS)/paths_fault.rpt CASE=tests/cases/path_classes_empty.tcl \
-	    $(PATHS) > $(LOGS)/paths_fault.log 2>&1; then \
-	  echo "paths passed the emptied patterns of tests/cases"; exit 1; \
-	elif ! grep 'with a worst path of no class' $(LOGS)/paths_fault.log; then \
-	  tail -20 $(LOGS)/paths_fault.log; echo "paths did not meet a path of no class with the emptied patterns of tests/cases"; exit 1; \
-	else echo "paths failed on the emptied patterns, as it must"; fi
+	@status=0; \
+	  for mode in func shift; do \
+	    echo "== paths_$$mode"; start=$$(date +%s); \
+	    MODE=$$mode REPORT=$(REPORTS)/paths_$$mode.rpt $(PATHS) > $(LOGS)/paths_$$mode.log 2>&1 || status=1; \
+	    echo "paths_$$mode $$(( $$(date +%s) - start )) s" | tee $(LOGS)/paths_$$mode.time; \
+	    grep -E '^(PASS|FAIL) ' $(LOGS)/paths_$$mode.log; \
+	    grep -q '^PATH CLASSES: 0 failed' $(LOGS)/paths_$$mode.log || { tail -5 $(LOGS)/paths_$$mode.log; status=1; }; \
+	  done; \
+	  if MODE=func REPORT=$(LOGS)/paths_fault.rpt CASE=tests/cases/path_classes_empty.tcl \
+	      $(PATHS) > $(LOGS)/paths_fault.log 2>&1; then \
+	    echo "paths passed the emptied patterns of tests/cases"; exit 1; \
+	  elif ! grep 'with a worst path of no class' $(LOGS)/paths_fault.log; then \
+	    tail -20 $(LOGS)/paths_fault.log; echo "paths did not meet a path of no class with the emptied patterns of tests/cases"; exit 1; \
+	  else echo "paths failed on the emptied patterns, as it must"; fi; \
+	  if MODE=func REPORT=$(LOGS)/paths_margin.rpt CASE=tests/cases/path_classes_margin.tcl \
+	      $(PATHS) > $(LOGS)/paths_margin.log 2>&1; then \
+	    echo "paths passed the control class margin of tests/cases"; exit 1; \
+	  elif [ "$$(grep -c -E '^FAIL ($(CONTROL_CLASSES)) setup at scene slow in mode func: .* margin \+1000\.0 ps$$' $(LOGS)/paths_margin.log)" -ne 4 ]; then \
+	    tail -20 $(LOGS)/paths_margin.log; echo "paths did not judge every control class against the margin of tests/cases"; exit 1; \
+	  else grep '^FAIL ' $(LOGS)/paths_margin.log; echo "paths failed every control class on the margin of tests/cases, as it must"; fi; \
+	  exit $$status
 
 # The worst port slack of each group of the port budgets in each mode, setup at SS and hold at FF,
 # in reports/ports_MODE.rpt. It must also fail on the group that names no port of tests/cases.
@@ -495,7 +445,7 @@ unit_map: $(BUILD)/final/psw.def
 	$(call run_stage,unit_map,DATABASE=$(BUILD)/final.odb OUT=$(BUILD)/units.csv REPORT=$(REPORTS)/units.rpt $(LAYOUT) flow/unit_map.tcl)
 	$(call run_stage,route_usage,DATABASE=$(BUILD)/final.odb OUT=$(BUILD)/route_usage.csv REPORT=$(REPORTS)/route_usage.rpt $(LAYOUT) flow/route_usage.tcl)
 	python3 flow/unit_picture.py placement $(BUILD)/units.csv "$(RUN) final|cells by unit" $(REPORTS)/psw_placement.png \
-	  $(BUILD)/spares.csv $(FIX)/changes.txt
+	  $(BUILD)/spares.csv
 	python3 flow/unit_picture.py congestion $(BUILD)/units.csv $(BUILD)/route_usage.csv $(REPORTS)/congestion_repair.rpt \
 	  "$(RUN) final|global route" $(REPORTS)/psw_congestion.png
 	@if DATABASE=$(BUILD)/final.odb OUT=$(LOGS)/unit_map_fault.csv REPORT=$(LOGS)/unit_map_fault.rpt CASE=tests/cases/unit_map_patterns.tcl \
@@ -598,12 +548,9 @@ views: $(VIEWS)/MANIFEST
 	  tail -20 $(LOGS)/views_check_fault.log; echo "the constraints check did not judge the faulty constraints of tests/cases"; exit 1; \
 	else echo "the constraints check failed the faulty constraints, as it must"; fi
 
-# The manifest says which views differ from those of release 1.2, which the base build writes.
-$(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES)) flow/manifest.py base_views
-	python3 flow/manifest.py $(VIEWS) $(BUILD) $(VIEW_FILES) --against $(BASE)/views/MANIFEST
-
-base_views: base
-	$(BASE_MAKE) build/psw/views/MANIFEST
+# The manifest says which views differ from those of release 1.2.1, whose manifest is kept in runs/.
+$(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES)) flow/manifest.py runs/views_1.2.1.manifest
+	python3 flow/manifest.py $(VIEWS) $(BUILD) $(VIEW_FILES) --against runs/views_1.2.1.manifest
 
 $(VIEWS)/psw.gds: $(BUILD)/final/psw.gds
 	@mkdir -p $(@D)
@@ -659,6 +606,25 @@ abstract_check: $(addprefix $(VIEWS)/,psw.lef psw_slow.lib psw_fast.lib)
 	  else echo "abstract check failed the faulty model, as it must"; fi; \
 	  exit $$status
 
+# The abstract's outline and pins, and the die, rows and memory places of the final DEF, against
+# those of release 1.2, which chip integration holds. flow/footprint_1.2.txt was written from that
+# release's views by flow/footprint.py. It must also fail on the moved pin and memory of tests/cases.
+FOOTPRINT = python3 flow/footprint.py check flow/footprint_1.2.txt
+FOOTPRINT_CASE := $(BUILD)/footprint_case
+footprint: $(VIEWS)/psw.lef $(BUILD)/final/psw.def
+	@mkdir -p $(LOGS) $(FOOTPRINT_CASE)
+	$(call run_stage,footprint,$(FOOTPRINT) $(VIEWS)/psw.lef $(BUILD)/final/psw.def)
+	@grep -E '^(PASS|FAIL) ' $(LOGS)/footprint.log
+	sh tests/cases/footprint_moved.sh $(VIEWS)/psw.lef $(BUILD)/final/psw.def $(FOOTPRINT_CASE)
+	@if $(FOOTPRINT) $(FOOTPRINT_CASE)/psw.lef $(FOOTPRINT_CASE)/psw.def > $(LOGS)/footprint_fault.log 2>&1; then \
+	  echo "footprint passed the moved pin and memory of tests/cases"; exit 1; \
+	elif [ "$$(grep -c '^FAIL ' $(LOGS)/footprint_fault.log)" -ne 2 ] || \
+	    ! grep '^FAIL pin ahb_haddr\[0\]: ' $(LOGS)/footprint_fault.log || \
+	    ! grep '^FAIL memory u_engine.u_request_ram.u_macro: ' $(LOGS)/footprint_fault.log; then \
+	  tail -20 $(LOGS)/footprint_fault.log; echo "footprint did not judge the moved pin and memory of tests/cases"; exit 1; \
+	else echo "footprint failed the moved pin and memory, as it must"; fi
+	@rm -f $(FOOTPRINT_CASE)/psw.def
+
 # SIGN-OFF
 # Once the rebuild has passed, every part runs whatever the others give, and the summary lists
 # each. Only a verdict of SIGNOFF PASS passes, since OPEN and PARTIAL leave checks failed or not run.
@@ -668,8 +634,8 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@$(MAKE) --no-print-directory final
 	@status=0; summary=""; \
-	  for part in full_signoff measure clock_report clock_compare check_gating check_gating_case check_spares check_spares_case equiv equiv_fault \
-	      scan_flush four_state_reset views abstract_check paths port_slack unit_map power_record power_record_case metal_eco_case; do \
+	  for part in full_signoff measure clock_report check_gating check_gating_case check_spares check_spares_case equiv equiv_fault \
+	      scan_flush four_state_reset views abstract_check footprint paths port_slack unit_map power_record power_record_case; do \
 	    if $(MAKE) --no-print-directory $$part; then summary="$$summary PASS:$$part"; else summary="$$summary FAIL:$$part"; status=1; fi; \
 	  done; \
 	  echo "== signoff summary"; for line in $$summary; do echo "$$line" | tr ':' ' '; done; \

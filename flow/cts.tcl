@@ -108,6 +108,7 @@ foreach gate $gates {
 }
 puts "GATES $copies copies, one for each further leaf cluster behind a gate, and $removed buffers removed"
 read_sdc constraints/psw_func.sdc
+control_margins
 estimate_parasitics -placement
 
 source flow/clock_balance.tcl
@@ -223,7 +224,7 @@ foreach entry $memories {
 
 # REPAIR
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 10
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 10
 detailed_placement
 check_placement
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 open_stage $::env(IN) 1
+control_margins
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -12,7 +13,7 @@ proc emit {text} {
 }
 
 # MARGINS
-# Hold keeps the flow's 10 ps for the chip's flat timing. Slew and capacitance keep 5% of each limit,
+# Setup keeps the flow's repair margin. Hold keeps the flow's 10 ps for the chip's flat timing. Slew and capacitance keep 5% of each limit,
 # which covers the difference between this extraction and sign-off's.
 set hold_margin 10
 set slew_margin 5
@@ -57,16 +58,16 @@ proc electrical {} {
 }
 proc violations {} {
   lassign [electrical] slew capacitance
-  dict create setup [ends max 0] hold [ends min [expr {$::hold_margin - 1e-6}]] slew $slew capacitance $capacitance
+  dict create setup [ends max [expr {$::setup_margin - 1e-6}]] hold [ends min [expr {$::hold_margin - 1e-6}]] slew $slew capacitance $capacitance
 }
 proc summary {when counts} {
-  emit [format "%-7s setup %7.1f ps  hold %6.1f ps  setup ends %d  hold ends under %g ps %d  slew %d (worst %.1f of %g ps)  capacitance %d (worst %.1f of %g fF)" \
-    $when [worst_slack -max] [worst_slack -min] [dict get $counts setup] $::hold_margin [dict get $counts hold] \
+  emit [format "%-7s setup %7.1f ps  hold %6.1f ps  setup ends under %g ps %d  hold ends under %g ps %d  slew %d (worst %.1f of %g ps)  capacitance %d (worst %.1f of %g fF)" \
+    $when [worst_slack -max] [worst_slack -min] $::setup_margin [dict get $counts setup] $::hold_margin [dict get $counts hold] \
     [dict get $counts slew] {*}$::worst_slew [dict get $counts capacitance] {*}$::worst_capacitance]
 }
 
 emit "ECO on [file tail $::env(IN)] in mode $mode, extracted wires, corners $corners"
-emit "Margins: hold $hold_margin ps, slew and capacitance $slew_margin% of each limit\n"
+emit "Margins: setup $setup_margin ps, hold $hold_margin ps, slew and capacitance $slew_margin% of each limit\n"
 set before [violations]
 summary before $before
 set total 0
@@ -142,8 +143,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
   }
   if {[dict get $after setup] > 0} {
-    repair_timing -setup {*}$::env(ECO_SIZING_ARGS)
-    repair_timing -setup {*}$::env(ECO_PLACEMENT_ARGS)
+    repair_timing -setup -setup_margin $setup_margin {*}$::env(ECO_SIZING_ARGS)
+    repair_timing -setup -setup_margin $setup_margin {*}$::env(ECO_PLACEMENT_ARGS)
   }
   if {[dict get $after hold] > 0} {
     repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_ARGS) {*}$::env(ECO_PLACEMENT_ARGS)

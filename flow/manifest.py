@@ -28,7 +28,7 @@ if against:
     with open(against) as listing:
         for line in listing:
             words = line.split()
-            if len(words) == 3 and words[0] in names and len(words[2]) == 64:
+            if len(words) in (3, 4) and words[0] in names and len(words[2]) == 64:
                 earlier[words[0]] = words[2]
     lost = [name for name in names if name not in earlier]
     if lost:

@@ -28,6 +28,13 @@ set unit_classes {
   u_oam.* {path OAM}
   spare_r* {spare flops}
 }
+
+# CONTROL CLASS MARGIN
+# A metal-only fix puts one spare gate in series on a control path, which costs up to about 50 ps
+# at SS in this extraction, so these classes keep 55 ps of setup slack for it to still meet.
+# Path OAM keeps the block-wide margin, because its fixes enter at a side input or a spare flop.
+set control_classes {{engine loop} {maps and commit} crossing {gate enable}}
+set control_margin 55.0
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} { source $::env(CASE) }
 
 set classes [concat {{memory read} {into a memory} {gate enable}} [dict values $unit_classes] {ports crossing scan}]
@@ -210,6 +217,7 @@ foreach {check delay scene} {setup max slow hold min fast} {
   foreach class $classes { dict set counts $class 0 }
   set unclassed {}
   set rank 0
+  set listed [dict create]
   foreach path $paths {
     set class [path_class $path]
     if {[incr rank] <= 10} {
@@ -220,13 +228,20 @@ foreach {check delay scene} {setup max slow hold min fast} {
       lappend unclassed $path
     } else {
       dict incr counts $class
+      if {![dict exists $listed $class]} { dict set listed $class $path }
     }
   }
 
+  # A control class in the ten worst is searched too, since a worse path of it can hide behind
+  # another class's path at the same endpoint.
   emit "\n[string totitle $check] at scene $scene, worst path of each other class\n"
+  set searched [dict create]
   foreach class $classes {
-    if {$class in $seen} continue
+    set control [expr {$check eq "setup" && $class in $control_classes}]
+    if {$class in $seen && !$control} continue
     set worst [class_worst $class $delay $scene]
+    dict set searched $class $worst
+    if {$class in $seen} continue
     if {$worst eq ""} {
       emit "          $class has no timed $check path in mode $mode"
     } else {
@@ -239,6 +254,28 @@ foreach {check delay scene} {setup max slow hold min fast} {
   if {[llength $unclassed] > 0} {
     fail "[llength $unclassed] endpoints with a worst path of no class, the worst:"
     emit [path_line [lindex $unclassed 0] ""]
+  }
+
+  if {$check ne "setup"} continue
+  emit "\nSetup margin of the control classes at scene $scene\n"
+  foreach class $control_classes {
+    set worst [expr {[dict exists $searched $class] ? [dict get $searched $class] : ""}]
+    if {[dict exists $listed $class]} {
+      set first [dict get $listed $class]
+      if {$worst eq "" || [get_property $first slack] < [get_property $worst slack]} { set worst $first }
+    }
+    if {$worst eq ""} {
+      fail "$class has no timed setup path at scene $scene in mode $mode"
+      continue
+    }
+    set result [format "%s setup at scene %s in mode %s: %+.1f ps, margin %+.1f ps" \
+      $class $scene $mode [get_property $worst slack] $control_margin]
+    if {[get_property $worst slack] < $control_margin} {
+      fail $result
+    } else {
+      emit "PASS $result"
+    }
+    emit [path_line $worst $class]
   }
 }
 

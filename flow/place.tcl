@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/scan.tcl
 source flow/spares.tcl
 open_stage $::env(IN)
+control_margins
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.70
@@ -22,7 +23,7 @@ spare_flops 1
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 open_stage $::env(IN) 1
+control_margins
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
@@ -26,7 +27,7 @@ repair_design -slew_margin 15
 
 # Hold is left to the timer's own aim here. The ECO stage brings it to 10 ps on the extracted
 # wires, which these estimates miss by about 2 ps, so a margin here only pads more ends.
-repair_timing -setup -hold
+repair_timing -setup -hold -setup_margin $setup_margin
 
 # The scan enable tree is held constant by case analysis in the functional constraints, so
 # repair never saw its slew. Sign-off reads it in both modes, and found it at 387 ps against

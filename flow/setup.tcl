@@ -52,6 +52,36 @@ proc open_stage {database {tree_built 0}} {
   set_routing_layers -signal M2-M7 -clock M2-M7
 }
 
+# REPAIR MARGINS
+# Repair aims 35 ps above zero setup slack, for a sign-off goal of +30 ps. The control classes
+# (engine loop, maps and commit, configuration and crossing) aim 25 ps higher, so that a spare gate
+# put in series by a metal-only fix still meets. Only the flow sees the extra margin, as setup
+# uncertainty on those classes' capture registers over the constraints' 20 ps (clk_core) and
+# 60 ps (clk_fab). It is never written into the constraints that sign-off reads.
+set setup_margin 35
+set control_margin 25
+proc control_margins {} {
+  global macro_types control_margin
+  if {$::mode ne "func"} return
+  set control_cells {u_engine.* u_maps.* u_cross.* u_ahb.* u_reset.* g_cfg_stage* unmapped_done*}
+  set crossing_cells {u_cross.* u_ahb.* u_reset.* g_cfg_stage* unmapped_done*}
+  set registers {}
+  foreach cell [get_cells -filter "is_sequential" $control_cells] {
+    if {[get_property $cell ref_name] ni $macro_types} { dict set registers [get_full_name $cell] $cell }
+  }
+  set launch [get_pins -of_objects [get_cells -filter "is_sequential" $crossing_cells] -filter "direction == output"]
+  foreach pin [get_fanout -from $launch -endpoints_only] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_sequential] && [get_property $cell ref_name] ni $macro_types} {
+      dict set registers [get_full_name $cell] $cell
+    }
+  }
+  set pins [get_pins -of_objects [dict values $registers] -filter "is_clock"]
+  set_clock_uncertainty -setup [expr {20 + $control_margin}] $pins
+  set_clock_uncertainty -setup [expr {60 + $control_margin}] [get_clocks clk_fab]
+  puts "MARGIN setup $::setup_margin ps, $control_margin ps more at [llength $pins] control registers and on clk_fab"
+}
+
 # CELLS
 # As in synthesis, but hold buffers (HB*) are free for repair. Flops and clock gates stay LVT.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL*

@@ -2,11 +2,9 @@ include = ["signoff/psw.limits.toml", "signoff/psw_bumps.toml"]
 design = "design.json"
 patience = 3
 
-# The build folder of release 1.2.1, and the base layers of release 1.2 that make builds at its
-# own commit; a run on another build takes -D out=FOLDER.
+# The build folder; a run on another build takes -D out=FOLDER.
 [vars]
 out = "build/psw"
-base = "build/base/src/build/psw"
 
 [files]
 synth = "$out/synth/psw.v"
@@ -93,42 +91,16 @@ scheme = "qualified"
 from = ["u_cross.resp_err", "u_cross.resp_rdata"]
 reason = "held in core flops and taken by the slave only when the synchronized acknowledge toggle changes"
 
-# FROZEN BASE LAYERS
-# Release 1.2.1 is a metal-only fix on the final layout of release 1.2 (flow run run39). Its
-# change list reroutes nets on M2 to M7 with vias from V1 to V6, whose pads reach M1, so the
-# layers above stay as they were.
-[frozen]
-start = "$base/final/psw.def"
-keep = ["base_layers", "pins", "outline", "ports"]
-layers = ["V7", "M8", "V8", "M9"]
-
 # GOALS
 # Workload power of release 1.1, the bench's sustained workload at the typical corner as in 1.0
 [[goal]]
 figure = "power_mw"
 max = 130
 
-# The fix adds, removes, moves and resizes no cell, and routes again only the 57 nets that its
-# change list touches.
+# The block-wide setup margin of release 1.3, in every mode and corner
 [[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 57
+figure = "setup_slack_ns"
+min = 0.030
 
 # FAULTS
 # pend_valid and fail keep their values through a core reset
