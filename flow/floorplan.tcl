@@ -189,32 +189,23 @@ source flow/spares.tcl
 spare_islands
 
 # PINS
-# Ingress and egress bits stay in their port's band. The clock root sits at the centre
-# of the south edge, and the other south pins keep clear of the engine's tables.
+# Release 1.2 placed the pins by region: each port's 66 ingress bits on the west edge and 66
+# egress bits on the east edge within its 34.29 um band, AHB, strobe, fabric clock and resets on
+# the south edge short of the engine's request table, scan on the north edge, and the core clock
+# at the centre of the south edge on an M5 track. The chip's floorplan holds those places, so each
+# signal pin goes back to its place in the footprint reference, which make footprint checks.
 set_routing_layers -signal M2-M7 -clock M2-M7
-proc port_bits {prefix first count} {
-  set names {}
-  for {set bit $first} {$bit < $first + $count} {incr bit} { lappend names "$prefix\[$bit\]" }
-  return $names
+set pin_places [open flow/footprint_1.2.txt]
+set placed 0
+while {[gets $pin_places line] >= 0} {
+  if {![regexp {^pin (\S+) \| \S+ SIGNAL (M\d) rect (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x1 y1 x2 y2]} continue
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+  incr placed
 }
-# Each port's 66 bits keep 0.5 um clear of its band's edges, bands being 34.29 um high from
-# the core's bottom edge at 2.16 um. The south pins end 2 um short of the request table, whose
-# west edge is 85.6 um from the die's (centre 100.44 less half the 12.96 um channel and the
-# 8.36 um macro), snapped down to 0.432 um. The clock pin is at the centre, on an M5 track.
-set band_edges {
-  2.66 35.95  36.95 70.24  71.24 104.53  105.53 138.82
-  139.82 173.11  174.11 207.40  208.40 241.69  242.69 275.98
-}
-foreach {low high} $band_edges port {0 1 2 3 4 5 6 7} {
-  set_io_pin_constraint -pin_names [port_bits ing_block [expr {66 * $port}] 66] -region left:$low-$high
-  set_io_pin_constraint -pin_names [port_bits egr_block [expr {66 * $port}] 66] -region right:$low-$high
-}
-set south [concat [lmap port [get_ports ahb_*] { get_name $port }] mf_strobe clk_fab rst_core_n rst_fab_n]
-set_io_pin_constraint -pin_names $south -region bottom:6.16-83.376
-set north [lmap port [get_ports scan_*] { get_name $port }]
-set_io_pin_constraint -pin_names $north -region top:*
-place_pin -pin_name clk_core -layer M5 -location {100.416 0} -pin_size {0.024 0.084} -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+close $pin_places
+set ports [llength [lmap bterm [$block getBTerms] { if {[$bterm getSigType] in {POWER GROUND}} continue; set bterm }]]
+if {$placed != $ports} { error "the footprint reference places $placed pins of $ports signal ports" }
 
 # POWER AND SCAN
 source flow/pdn.tcl
