@@ -16,7 +16,7 @@ REPORTS := $(BUILD)/reports
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco eco_case final check check_route check_gating check_gating_case equiv equiv_fault
 .PHONY: check_spares check_spares_case
-.PHONY: early ci measure clock_report paths views gate_enables_case
+.PHONY: early ci measure clock_report clock_slew paths views gate_enables_case
 .PHONY: scan_flush four_state_reset unit_map abstract_check footprint power_record power_record_case
 .PHONY: signoff release full_signoff bumps clean FORCE
 .PHONY: metal_eco metal_eco_case eco_trial eco_trial_signoff port_slack
@@ -389,6 +389,33 @@ clock_report: $(BUILD)/final/psw.def
 	    tail -20 $(LOGS)/clock_report_fault.log; echo "clock report did not judge the low limits and the gate of tests/cases"; exit 1; \
 	  else echo "clock report failed the low limits and listed the gate of tests/cases, as it must"; fi
 
+# The slew at every pin of both clock trees (the root, buffer inputs and outputs, gate inputs
+# and outputs, flop and memory clock pins) against the constraints' clock-path limit, at SS, TT
+# and FF in each mode, in reports/clock_slew_MODE_CORNER.rpt. Every session runs whatever the
+# others give. It must also fail on the slow memory buffer of tests/cases and list that memory's
+# pin, or it proves nothing.
+CLOCK_SLEW = DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final/psw.spef $(LAYOUT) flow/clock_slew.tcl
+clock_slew: $(BUILD)/final/psw.def
+	@mkdir -p $(LOGS) $(REPORTS)
+	@status=0; \
+	  for mode in func shift; do \
+	    for corner in slow typ fast; do \
+	      name=clock_slew_$${mode}_$$corner; echo "== $$name"; start=$$(date +%s); \
+	      MODE=$$mode CORNERS=$$corner REPORT=$(REPORTS)/$$name.rpt $(CLOCK_SLEW) > $(LOGS)/$$name.log 2>&1 || status=1; \
+	      echo "$$name $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$$name.time; \
+	      grep -E '^(PASS|FAIL) ' $(LOGS)/$$name.log || { tail -20 $(LOGS)/$$name.log; status=1; }; \
+	    done; \
+	  done; \
+	  if MODE=func CORNERS=slow REPORT=$(LOGS)/clock_slew_fault.rpt CASE=tests/cases/clock_slew_fault.tcl \
+	      $(CLOCK_SLEW) > $(LOGS)/clock_slew_fault.log 2>&1; then \
+	    echo "clock slew passed the slow memory buffer of tests/cases"; exit 1; fi; \
+	  planted=$$(grep '^CASE ' $(LOGS)/clock_slew_fault.log | cut -c6-); \
+	  if [ -z "$$planted" ] || ! grep '^FAIL clk_core memory slew' $(LOGS)/clock_slew_fault.log || \
+	      ! grep -F -- " $$planted  BUFx2_ASAP7_75t_L" $(LOGS)/clock_slew_fault.log; then \
+	    tail -20 $(LOGS)/clock_slew_fault.log; echo "clock slew did not judge the slow memory buffer of tests/cases"; exit 1; \
+	  else echo "clock slew failed the slow memory buffer and listed its pin, as it must"; fi; \
+	  exit $$status
+
 # The ten worst setup endpoints at SS and hold endpoints at FF in each mode, with the class of
 # each path and the worst path of every other class, in reports/paths_MODE.rpt, and the setup
 # margin of the control classes at SS. Both modes run whatever the first gives. It must also fail
@@ -635,7 +662,7 @@ signoff:
 	@$(MAKE) --no-print-directory final
 	@status=0; summary=""; \
 	  for part in full_signoff measure clock_report check_gating check_gating_case check_spares check_spares_case equiv equiv_fault \
-	      scan_flush four_state_reset views abstract_check footprint paths port_slack unit_map power_record power_record_case; do \
+	      scan_flush four_state_reset views abstract_check footprint paths port_slack clock_slew unit_map power_record power_record_case; do \
 	    if $(MAKE) --no-print-directory $$part; then summary="$$summary PASS:$$part"; else summary="$$summary FAIL:$$part"; status=1; fi; \
 	  done; \
 	  echo "== signoff summary"; for line in $$summary; do echo "$$line" | tr ':' ' '; done; \

@@ -2,11 +2,15 @@
 create_clock -name clk_core -period 640 [get_ports clk_core]
 set_clock_uncertainty -setup 20 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
+# Clock edges of at most 60 ps at every tree pin at SS, about a tenth of the period
+set_max_transition 60 -clock_path [get_clocks clk_core]
 
 # CLOCK CLK_FAB
 create_clock -name clk_fab -period 2000 [get_ports clk_fab]
 set_clock_uncertainty -setup 60 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks clk_fab]
+# The core clock's limit, so that one rule holds on both trees
+set_max_transition 60 -clock_path [get_clocks clk_fab]
 
 # SCAN ENABLE
 # Functional mode holds scan_en low. The flops' scan input checks carry no condition,

@@ -2,11 +2,15 @@
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 20 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
+# The functional mode's limit, since the trees are the same
+set_max_transition 60 -clock_path [get_clocks clk_core]
 
 # CLOCK CLK_FAB
 create_clock -name clk_fab -period 10000 [get_ports clk_fab]
 set_clock_uncertainty -setup 60 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks clk_fab]
+# The functional mode's limit, since the trees are the same
+set_max_transition 60 -clock_path [get_clocks clk_fab]
 
 # SCAN ENABLE
 # Shift mode holds scan_en high, which opens every clock gate and selects the scan input of every flop.

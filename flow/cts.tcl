@@ -111,8 +111,13 @@ read_sdc constraints/psw_func.sdc
 control_margins
 estimate_parasitics -placement
 
+# SLEW FLOORS
+# The constraints limit the slew to 60 ps at every tree pin at SS. The stage aims at 50 ps on
+# its own estimates, since the ECO stage repairs a pin within 5% of a limit and the routed
+# wires move the tree's pins by a few ps either way.
 source flow/clock_balance.tcl
-balance_leaves 6 -placement detailed_placement
+report_tree_slew builder slow 60
+slew_floors 3 -placement detailed_placement
 
 # MEMORIES ON THE REGISTER TREE
 # Each memory gets a buffer beside its clock pins, fed from the tree net whose arrival brings
@@ -159,7 +164,6 @@ proc nearest_net {tree wanted x y} {
   lrange $best 1 2
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set dbu [$block getDefUnits]
 set tree [tree_nets]
 set register_mean [register_mean]
@@ -168,12 +172,17 @@ set by_memory [dict create]
 foreach iterm $memory_pins {
   dict lappend by_memory [$iterm getInst] $iterm
 }
+
+# A register file's two clock pins load one buffer with about 50 fF, which a BUFx16f drives
+# within the slew aim at SS. A memory with one clock pin starts at BUFx10. Neither is made
+# smaller afterwards.
 set index 0
 dict for {inst iterms} $by_memory {
   set target [expr {$register_mean - [dict get $internal_arrival [[$inst getMaster] getName]]}]
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   lassign [nearest_net $tree [expr {$target - 40.0}] $pin_x $pin_y] source time
-  set buffer [odb::dbInst_create $block $buffer_master memory_clock_$index]
+  set master [expr {[llength $iterms] > 1 ? "BUFx16f_ASAP7_75t_L" : "BUFx10_ASAP7_75t_L"}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] memory_clock_$index]
   set output [odb::dbNet_create $block memory_clock_net_$index]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $source
@@ -187,39 +196,50 @@ dict for {inst iterms} $by_memory {
 }
 detailed_placement
 
-# Rounds alternate between the feeding net and the buffer's size, smaller steps, until each
-# memory lies within 4 ps of its aim.
-set sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-for {set round 0} {$round < 10} {incr round} {
-  estimate_parasitics -placement
-  set tree [tree_nets]
-  set register_mean [register_mean]
-  set updated {}
-  foreach entry $memories {
-    lassign $entry inst buffer iterm time
-    set target [expr {$register_mean - [dict get $internal_arrival [[$inst getMaster] getName]]}]
-    set error [expr {[arrival [get_pins [$buffer getName]/Y]] - $target}]
-    if {abs($error) > 4.0 && $round % 2 == 0} {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      lassign [nearest_net $tree [expr {$time - $error}] $pin_x $pin_y] source time
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $source
-    } elseif {abs($error) > 4.0} {
-      set size [lsearch $sizes [[$buffer getMaster] getName]]
-      set size [expr {max(0, min([llength $sizes] - 1, $size + ($error > 0 ? 1 : -1)))}]
-      $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+# Rounds alternate between the feeding net and a larger buffer for a late memory, and leave a
+# memory within 4 ps of its aim as it is. An early memory is moved to a later net.
+proc memory_rounds {rounds} {
+  global memories internal_arrival
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set tree [tree_nets]
+    set register_mean [register_mean]
+    set updated {}
+    foreach entry $memories {
+      lassign $entry inst buffer iterm time
+      set target [expr {$register_mean - [dict get $internal_arrival [[$inst getMaster] getName]]}]
+      set error [expr {[arrival [get_pins [$buffer getName]/Y]] - $target}]
+      if {abs($error) > 4.0 && $round % 2 == 0} {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lassign [nearest_net $tree [expr {$time - $error}] $pin_x $pin_y] source time
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $source
+      } elseif {$error > 4.0} {
+        resize $buffer 1 floor_sizes
+      }
+      lappend updated [list $inst $buffer $iterm $time]
     }
-    lappend updated [list $inst $buffer $iterm $time]
+    set memories $updated
   }
-  set memories $updated
 }
+memory_rounds 10
+
+# LEAF BALANCE
+# The memories' buffers load the tree nets that feed them and move the flops on those nets, so
+# the leaves are balanced after them. The memories are then aimed again, and every net is held
+# to the slew aim once more.
+slew_floors 3 -placement detailed_placement
+balance_leaves 6 -placement detailed_placement
+memory_rounds 4
+slew_floors 2 -placement detailed_placement
+
 estimate_parasitics -placement
 set register_mean [register_mean]
 foreach entry $memories {
   lassign $entry inst buffer
   set aim [expr {$register_mean - [dict get $internal_arrival [[$inst getMaster] getName]]}]
   set time [arrival [get_pins [$buffer getName]/Y]]
-  puts [format "CLOCK %s at %.1f ps, aim %.1f ps" [$inst getName] $time $aim]
+  puts [format "CLOCK %s at %.1f ps, aim %.1f ps, %s" [$inst getName] $time $aim [[$buffer getMaster] getName]]
 }
 
 # REPAIR
@@ -236,5 +256,6 @@ report_tns
 report_design_area
 report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min -fields {slew cap fanout}
+report_tree_slew final slow 60
 
 write_db $::env(OUT)
