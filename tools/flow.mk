@@ -15,5 +15,11 @@ ECO_PLACEMENT_ARGS = -skip_cell_moves -skip_placing_again
 ECO_HOLD_ARGS = -hold_missed_only
 export ECO_SIZING_ARGS ECO_PLACEMENT_ARGS ECO_HOLD_ARGS
 
+# The router's own commands in the metal-only stage: a range of layers for some nets, and a
+# check of the whole wiring for opens and dead ends.
+ECO_NET_LAYERS = set_net_routing -layers
+ECO_WIRING_CHECK = check_wiring -verbose
+export ECO_NET_LAYERS ECO_WIRING_CHECK
+
 # EQUIVALENCE
 EQUIVALENCE = sh tools/equiv.sh
