@@ -19,12 +19,12 @@ The steps are in ``flow/metal_eco.sh``:
 1. Slack through every pin of the list on the start database, in both modes (``reports/timing_before_*.rpt``).
 2. ``flow/metal_eco.tcl`` checks the whole list against the start database, applies it, routes the touched nets and writes the views.
 3. ``flow/metal_eco_timing.tcl`` times the result in each mode, with setup at SS and hold at FF, and fails on negative setup through the change.
-   Every end that a touched path reaches under 10 ps of hold gets the nearest free spare delay cell, or a buffer where the setup slack at the end is short, as new lines of the list (``hold_changes.txt``).
+   Every end that a touched path reaches under the hold margin (15 ps) gets a spare on the short path's own branch, as new lines of the list (``hold_changes.txt``, see Hold repair).
    The next round applies the list and these lines to the start database again, up to three rounds.
 4. The GDS is merged as for the release.
 5. ``flow/metal_eco_compare.py`` compares the start's DEF with the new one.
 
-``reports/metal_eco.rpt`` gathers the spares taken with their distances to the pins that they serve, the nets routed again with their lengths, the slack through each pin before and after, the comparison's verdict and the run time of each step.
+``reports/metal_eco.rpt`` gathers the spares taken with their distances to the pins that they serve, the touched nets with their lengths, the slack through each pin before and after, the ends of the hold repair with their slack, the comparison's verdict and the run time of each step.
 
 Change list
 -----------
@@ -68,11 +68,23 @@ The router loads the wires that are already in the design and may move them to m
 On the routed database of release 1.1 (run29), 20 pairs of two-pin nets near the clock root swapped their loads, and one neighbouring net that no change touched came back with other wires.
 The stage therefore holds every net outside the list during the route.
 Each such net is made special for the route, every shape of its wire becomes a special wire, and its own wire is put aside.
-The touched nets lose their wires, global routing runs incrementally (``global_route -start_incremental`` before the edits, ``-end_incremental`` after) and detailed routing follows.
+Global routing runs incrementally (``global_route -start_incremental`` before the edits, ``-end_incremental`` after) and detailed routing follows.
 The held nets then get their own wires back and lose the special wires.
 The same swap of loads held this way left every other net as it was, with no router DRC violation.
 
-The routed area is checked again with every net in its own wires: ``drt::check_drc`` over the box of the touched nets with 5 um around it, ``check_antennas``, and a wire on every touched net that has pins.
+A touched net keeps its wire into the route.
+The incremental global route takes off the branches to the pins that left the net, and the detailed route goes on from the rest and adds a branch to each new pin, so a new load is tapped from the nearest part of the net's wire.
+The stage that built release 1.2.1 removed the whole wire of every touched net, which moved upper segments of long nets that only gained a load.
+
+A fix should change only the layers that its new connections need.
+New nets, and touched nets whose wire lies within M2 to M4, are held to M2 to M4 by the router's own range of layers for a net (``ECO_NET_LAYERS`` in ``tools/``), which covers the few tens of microns that a spare serves in the control units.
+A touched net with wire above M4 keeps the full range, because a range can make the router route the net anew, and that would take off its upper segments.
+Its new branch may then take M5 or above, or a stack of vias down from its upper segment.
+
+The router may still move a short piece of a touched net to make way for a new branch.
+The comparison counts such nets (below), and the run record lists them.
+
+The routed area is checked again with every net in its own wires: ``drt::check_drc`` over the box of the touched nets with 5 um around it, ``check_antennas``, a wire on every touched net that has pins, and the router's own check of the block's wiring (``ECO_WIRING_CHECK`` in ``tools/``) for opens and for dead ends that a branch cut back from a pin could leave.
 Any violation fails the stage.
 
 ``flow/metal_eco_compare.py`` then proves the rest from the two DEF files, independently of the router session:
@@ -84,8 +96,12 @@ Any violation fails the stage.
 
 Wires are compared as pieces (wire segments, vias and patches), so that a net whose paths the writer orders differently still compares equal.
 The count of nets with other wires is the figure that the fix's sign-off bounds as ``nets_rerouted``.
-The comparison also counts the wire pieces and vias of the rerouted nets by layer, and lists the mask layers that differ.
-``make metal_eco_case`` shows that the comparison fails on a copy of the fixed DEF of release 1.2.1 with one cell moved by a site and one wire piece of an untouched net removed, and that the stage refuses each faulty list in ``tests/cases/metal_eco``.
+
+For each touched net the comparison also gives the metal taken off and added, in microns of wire and in vias and patches, with the layers that it lies on.
+Segments on one line of one layer are first joined into runs, so that a segment which the router split where a branch starts counts as the same metal.
+A net that lost no pin but lost metal is marked as having kept parts moved.
+The sums by layer give the mask layers that differ. A via counts on its cut layer and on both metals.
+``make metal_eco_case`` shows that the comparison fails on a copy of the fixed DEF of release 1.2.1 with one cell moved by a site and one wire piece of an untouched net removed, that the stage refuses each faulty list in ``tests/cases/metal_eco``, and that the hold repair stops, with no line written, where every pin of a short path lacks the setup slack for a spare (``tests/cases/metal_eco_hold_tight.tcl``).
 
 Trial change
 ------------
@@ -103,7 +119,26 @@ The patch makes two changes in the maps unit:
   A spare flop holds ``follow_write``, and a spare NAND2 of the two QN outputs drives the enables of the five gates of groups 0 and 1 (the two gates of the RTL and the tree builder's three copies).
   This is the first way that the plan allows for a term into a gate's enable: a flop on the running clock, with the extra cycle in the RTL.
 
-No touched path of either trial came under the hold margin, so the stage's hold repair has run only on a scratch copy. Its repair goes in front of the failing end, where a spare buffer on the read word path costs 51 ps of setup (eco_trial2).
+No touched path of either trial came under the hold margin of its day, so the stage's hold repair has run only on scratch copies (run records eco_trial2 and eco_branch1).
+
+Hold repair
+-----------
+
+A fix that enters at a last gate's side input makes a short path into an end that also has a long path, often a near-critical one.
+A spare in front of the end would sit on both, and in eco_trial2 one spare buffer there took 51 ps of setup from the read word into ``cfg_rdata[4]``.
+The stage therefore mends a miss on the short path's own branch.
+It walks the worst hold path into the end from its launch and takes the first pin that the list connects (a spare's input, or the pin that a new net reaches), so the spare sits between the launch and that pin and delays only the paths of the new connection.
+A pin takes the spare only where the setup slack through it exceeds the spare's cost and a setup margin of 10 ps. The costs are 51 ps for a spare BUFx4 (eco_trial2) and 90 ps for a delay cell.
+The end itself is the last place tried, on the same terms, and a miss with no such place stops the stage.
+A delay cell is taken first where the setup slack there is at least 150 ps and the miss is 5 ps or more, and a buffer otherwise.
+The nearest free spare of that kind to the pin is taken.
+
+The hold margin is 15 ps, 5 ps above the flow's repair margin.
+Sign-off's extraction reads hold on a new wire lower than the stage's own: on release 1.2.1 the stage read +11.2 ps into FAR_END's spare flop after a 21 um wire, and sign-off +8.7 ps (run record paths2), a gap of 2.5 ps.
+Both read the same constraints with their 5% derates, so the gap is that of the extraction, and we take it to grow with the length of new wire.
+Spares serve pins up to about 40 um away, so the margin keeps twice the measured gap, and an end that the stage leaves at the margin should keep the flow's 10 ps in sign-off's reading.
+This rests on one measured path, and the trial's sign-off is the test of it.
+``HOLD_MARGIN`` sets another margin for a trial run.
 
 Sign-off of a fix
 -----------------

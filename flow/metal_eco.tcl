@@ -273,13 +273,42 @@ foreach net [$block getNets] {
 emit "Held [expr {[llength $held] / 2}] nets as special wires during the route"
 
 # ROUTE
+# A touched net keeps its wire. The incremental global route takes off the branches to the pins
+# that left it, and the detailed route goes on from the rest and adds the new branches.
 set lengths [dict create]
 dict for {name -} $touched {
-  set net [$block findNet $name]
-  set wire [$net getWire]
+  set wire [[$block findNet $name] getWire]
   dict set lengths $name [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($dbu)}]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+
+# LAYERS OF THE NEW WIRES
+# New nets, and touched nets whose wire lies within M2 to M4, are held to M2 to M4, which is
+# enough for the few tens of microns that a spare serves. A range can make the router route a
+# net anew, upper segments and all, so a net that already reaches above M4 gets none, and its
+# new branch may take the upper layers.
+set low_layers M2-M4
+set held_low {}
+dict for {name -} $touched {
+  set wire [[$block findNet $name] getWire]
+  set top 0
+  if {$wire ne "NULL"} {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set level [[$via getTopLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      set top [expr {max($top, $level)}]
+    }
+  }
+  if {$top <= 4} { lappend held_low $name }
+}
+if {[llength $held_low] > 0} { {*}$::env(ECO_NET_LAYERS) $low_layers $held_low }
+emit "Touched nets held to $low_layers: [llength $held_low] of [dict size $touched]"
+
 global_route -end_incremental -congestion_report_file [file rootname $::env(REPORT)]_congestion.rpt
 detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter 64
 
@@ -312,6 +341,9 @@ set channel [open $check_file]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 set antennas [check_antennas]
+
+# A branch cut back from a pin that left its net must leave no dead end.
+set wiring [{*}$::env(ECO_WIRING_CHECK)]
 set opens 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -346,7 +378,7 @@ dict for {name where} $taken {
   emit [format "  %-28s %-22s %-14s %s" $name [[$inst getMaster] getName] [format "%.1f %.1f" $x $y] [join $served ", "]]
 }
 
-emit "\nNets routed again (wire length before and after, um)"
+emit "\nTouched nets (wire length before and after, um)"
 dict for {name -} $touched {
   set wire [[$block findNet $name] getWire]
   set after [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($dbu)}]
@@ -355,9 +387,10 @@ dict for {name -} $touched {
 emit "\nRouter DRC violations around the change: $violations ($check_file)"
 emit "Antenna violations: $antennas"
 emit "Touched nets left without wires: $opens"
-if {$violations > 0 || $antennas > 0 || $opens > 0} {
+emit "Wiring faults (opens, dead ends, rings): $wiring"
+if {$violations > 0 || $antennas > 0 || $opens > 0 || $wiring > 0} {
   close $report
-  error "metal ECO: $violations DRC violations, $antennas antenna violations and $opens open nets after the route"
+  error "metal ECO: $violations DRC violations, $antennas antenna violations, $opens open nets and $wiring wiring faults after the route"
 }
 
 # VIEWS

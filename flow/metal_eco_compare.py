@@ -239,41 +239,140 @@ unrouted = [name for name in allowed if name in final_nets and len(final_nets[na
 if unrouted:
     failures.append(f"{len(unrouted)} nets of the change list have no wires: {' '.join(unrouted)}")
 
-# MASK LAYERS
-# Wire pieces and vias of every routed net, counted by layer, show which masks the change
-# touches. A via is drawn on its cut layer and on both metals (VIA45 on M4, V4 and M5).
-def layer_counts(net_routes):
-    counts = Counter()
-    for name, (_, route, _) in net_routes.items():
-        if not route:
+# METAL OF THE TOUCHED NETS
+# Wire pieces on one line of one layer are joined into runs, so that a piece which the router
+# split where a new branch starts still counts as the same metal. A run, via or patch of the
+# start that the final wire does not cover has been taken off.
+def metal(route):
+    runs = {}
+    others = Counter()
+    if not route:
+        return runs, others
+    for element, count in route_elements("+ ROUTED " + route).items():
+        if element[0] != "wire" or any(point[2] is not None for point in element[-1]):
+            others[element] += count
             continue
-        try:
-            elements = route_elements("+ ROUTED " + route)
-        except ValueError as error:
-            sys.exit(f"metal_eco_compare: FAIL cannot parse the route of {name}: {error}")
-        for element, count in elements.items():
-            layers = [element[1]]
-            if element[0] == "via":
-                cut = re.fullmatch(r"VIA(\d)(\d)", element[-1])
-                if not cut:
-                    sys.exit(f"metal_eco_compare: FAIL via {element[-1]} of {name} names no cut layer")
-                layers = [f"M{cut.group(1)}", f"V{cut.group(1)}", f"M{cut.group(2)}"]
-            for layer in layers:
-                counts[(layer, element)] += count
-    return counts
+        (x0, y0, _), (x1, y1, _) = element[-1]
+        if y0 == y1 and x0 != x1:
+            key, span = (element[:-1], "y", y0), (min(x0, x1), max(x0, x1))
+        elif x0 == x1 and y0 != y1:
+            key, span = (element[:-1], "x", x0), (min(y0, y1), max(y0, y1))
+        else:
+            others[element] += count
+            continue
+        runs.setdefault(key, []).append(span)
+    for key, spans in runs.items():
+        joined = []
+        for low, high in sorted(spans):
+            if joined and low <= joined[-1][1]:
+                joined[-1][1] = max(joined[-1][1], high)
+            else:
+                joined.append([low, high])
+        runs[key] = joined
+    return runs, others
 
 
-changed_nets = set(rerouted)
-before_layers = layer_counts({name: start_nets[name] for name in changed_nets if name in start_nets})
-after_layers = layer_counts({name: final_nets[name] for name in changed_nets if name in final_nets})
-differing = Counter()
-for key in set(before_layers) | set(after_layers):
-    differing[key[0]] += abs(before_layers[key] - after_layers[key])
-emit("\nmask layers with other wires or vias (pieces removed or added):")
-for layer in sorted(differing, key=lambda name: (name[0], int(name[1:]))):
-    if differing[layer]:
-        emit(f"  {layer} {differing[layer]}")
-emit(f"mask layers that differ: {' '.join(sorted((layer for layer in differing if differing[layer]), key=lambda name: (name[0], int(name[1:])))) or 'none'}")
+def uncovered(spans, cover):
+    length = 0
+    for low, high in spans:
+        for cover_low, cover_high in cover:
+            if cover_high <= low or cover_low >= high:
+                continue
+            if cover_low > low:
+                length += cover_low - low
+            low = max(low, cover_high)
+            if low >= high:
+                break
+        length += max(0, high - low)
+    return length
+
+
+def layers_of(element):
+    if element[0] == "via":
+        cut = re.fullmatch(r"VIA(\d)(\d)", element[-1])
+        if not cut:
+            sys.exit(f"metal_eco_compare: FAIL via {element[-1]} names no cut layer")
+        return [f"M{cut.group(1)}", f"V{cut.group(1)}", f"M{cut.group(2)}"]
+    return [element[1]]
+
+
+def difference(before, after, layer_metal, layer_pieces):
+    runs_before, others_before = before
+    runs_after, others_after = after
+    length = 0
+    for key, spans in runs_before.items():
+        lost = uncovered(spans, runs_after.get(key, []))
+        if lost:
+            layer_metal[key[0][1]] += lost
+            length += lost
+    pieces = 0
+    for element, count in (others_before - others_after).items():
+        pieces += count
+        for layer in layers_of(element):
+            layer_pieces[layer] += count
+    return length, pieces
+
+
+def by_layer(name):
+    return (name[0], int(name[1:]))
+
+
+try:
+    touched = {}
+    for name in rerouted:
+        touched[name] = (
+            metal(start_nets[name][1] if name in start_nets else ""),
+            metal(final_nets[name][1] if name in final_nets else ""),
+        )
+except ValueError as error:
+    sys.exit(f"metal_eco_compare: FAIL cannot parse a route: {error}")
+
+with open(arguments.final) as definition:
+    units_line = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", definition.read(20000))
+if not units_line:
+    sys.exit(f"metal_eco_compare: FAIL {arguments.final} states no database units")
+units = float(units_line.group(1))
+
+# A net that lost no pin should keep all its metal. Where the router moved some of it to make
+# way for a new branch, the net is counted here, since the stage has no means to forbid that.
+removed_metal, removed_pieces, added_metal, added_pieces = Counter(), Counter(), Counter(), Counter()
+moved = []
+emit("\ntouched nets, metal taken off and added (um of wire; vias and patches):")
+for name, (before, after) in sorted(touched.items()):
+    net_layers = [Counter() for _ in range(4)]
+    lost_length, lost_pieces = difference(before, after, net_layers[0], net_layers[1])
+    new_length, new_pieces = difference(after, before, net_layers[2], net_layers[3])
+    for total, part in zip((removed_metal, removed_pieces, added_metal, added_pieces), net_layers):
+        total.update(part)
+    layers = sorted(set().union(*net_layers), key=by_layer)
+    pins_before = start_nets[name][0] if name in start_nets else frozenset()
+    pins_after = final_nets[name][0] if name in final_nets else frozenset()
+    left = len(pins_before - pins_after)
+    note = ""
+    if name in start_nets and start_nets[name][1] and left == 0 and (lost_length or lost_pieces):
+        moved.append(name)
+        note = "  kept parts moved"
+    emit(
+        f"  {name:60s} off {lost_length / units:7.2f} {lost_pieces:3d}  on {new_length / units:7.2f} {new_pieces:3d}"
+        f"  pins left {left}  {' '.join(layers)}{note}"
+    )
+kept = [name for name in touched if name in start_nets and start_nets[name][1] and name not in moved]
+emit(f"touched nets with wire at the start: {len(kept) + len(moved)}, of which {len(moved)} lost no pin and had kept parts moved")
+
+# MASK LAYERS
+# A via is drawn on its cut layer and on both metals (VIA45 on M4, V4 and M5).
+for table in (removed_metal, added_metal):
+    for key in list(table):
+        if table[key] == 0:
+            del table[key]
+emit("\nmask layers with metal taken off or added (um of wire; vias and patches):")
+differing = set(removed_metal) | set(added_metal) | set(removed_pieces) | set(added_pieces)
+for layer in sorted(differing, key=by_layer):
+    emit(
+        f"  {layer:4s} off {removed_metal[layer] / units:7.2f} {removed_pieces[layer]:3d}"
+        f"  on {added_metal[layer] / units:7.2f} {added_pieces[layer]:3d}"
+    )
+emit(f"mask layers that differ: {' '.join(sorted(differing, key=by_layer)) or 'none'}")
 
 emit("")
 for failure in failures:

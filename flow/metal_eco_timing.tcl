@@ -10,8 +10,11 @@ proc emit {text} {
   puts $::report $text
 }
 
-# Hold keeps the margin of the release's own ECO stage, unless HOLD_MARGIN gives another.
-set hold_margin 10
+# Hold is kept 5 ps above the flow's repair margin of 10 ps, unless HOLD_MARGIN gives another.
+# Sign-off's extraction reads hold on a new wire lower than ours (+8.7 against +11.2 ps on the
+# 21 um wire into FAR_END's spare flop in release 1.2.1), and a spare may serve pins twice as
+# far away, so twice that gap is kept.
+set hold_margin 15
 if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} { set hold_margin $::env(HOLD_MARGIN) }
 
 # PINS OF THE CHANGE LIST
@@ -81,9 +84,47 @@ emit "\nEnds of touched paths under the hold margin of $hold_margin ps: [dict si
 dict for {end slack} $misses { emit [format "  %-70s %8.1f" $end $slack] }
 emit "Worst setup slack through the change: [slack_text $worst_setup]"
 
+# Ends mended in earlier rounds, with the slack that the repair left them.
+if {[info exists ::env(MEND)] && [file exists $::env(MEND)]} {
+  set channel [open $::env(MEND)]
+  set ends {}
+  foreach {- end} [regexp -all -inline -line {^# hold of round \d+ at (\S+?),} [read $channel]] { lappend ends $end }
+  close $channel
+  if {[llength $ends] > 0} {
+    emit [format "Ends of the hold repair\n  %-70s %8s %8s" end setup hold]
+    foreach end [lsort -unique $ends] {
+      set pin [get_pins $end]
+      emit [format "  %-70s %8s %8s" $end [slack_text [get_property $pin slack_max]] [slack_text [get_property $pin slack_min]]]
+    }
+  }
+}
+
 # HOLD REPAIR
-# Each miss gets the nearest free spare delay cell or buffer in front of its end, as lines of
-# the change list. The next round applies them on the start database.
+# A miss is mended on the short path's own branch: a spare buffer or delay cell goes in front of
+# the first pin of that path which the list connects, so that the long paths into the same end
+# keep their setup. A pin takes the spare only where the setup slack through it exceeds the
+# spare's cost and the setup margin, and the end itself comes last, on the same terms. The lines
+# go into the change list, and the next round applies them on the start database.
+# Costs at SS: a spare BUFx4 in series took 51 ps at 6.4 um from its load, and a delay cell
+# about 90 ps.
+set spare_cost {buf 51 delay 90}
+set setup_margin 10
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} { source $::env(CASE) }
+set connected {}
+foreach file $::env(CHANGES) {
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {[lindex $words 0] eq "connect"} { lappend connected [lindex $words 1] }
+  }
+  close $channel
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 if {[info exists ::env(MEND)] && $::env(MEND) ne "" && [dict size $misses] > 0} {
   set mended ""
   if {[file exists $::env(MEND)]} {
@@ -107,48 +148,68 @@ if {[info exists ::env(MEND)] && $::env(MEND) ne "" && [dict size $misses] > 0} 
       if {[$iterm isOutputSignal] && [string match spare_r${row}_c${column}_tie* [[$iterm getInst] getName]]} { set tied 1 }
     }
     if {!$tied} continue
-    set box [$inst getBBox]
-    lappend free [list $name $kind [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend free [list $name $kind {*}[centre_of $inst]]
   }
+
   set channel [open $::env(MEND) a]
   dict for {end slack} $misses {
     if {$end in $done} continue
-    lassign [regexp -inline {^(.*)/([^/]+)$} $end] - inst_name pin_name
-    set inst [expr {$inst_name eq "" ? "NULL" : [$block findInst $inst_name]}]
-    if {$inst eq "NULL"} { error "metal ECO: the hold miss at $end is at a port, which no spare can mend" }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    # A delay cell costs about 90 ps at SS, so an end short of setup slack, or one that
-    # misses hold narrowly, takes a buffer first.
-    set kinds {delay buf}
-    set setup_at_end [get_property [get_pins $end] slack_max]
-    if {$setup_at_end < 150 || $hold_margin - $slack < 5} { set kinds {buf delay} }
-    set best ""
-    foreach kind $kinds {
-      foreach candidate $free {
-        lassign $candidate name candidate_kind cx cy
-        if {$candidate_kind ne $kind} continue
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $name $distance] }
+    if {[string first / $end] < 0} { error "metal ECO: the hold miss at $end is at a port, which no spare can mend" }
+
+    # Pins of the short path that the list connects, from its launch on, then the end.
+    set path [find_timing_paths -path_delay min -through $through -to [get_pins $end] -group_path_count 1 -endpoint_path_count 1]
+    set places {}
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {$name ne $end && $name in $connected && [get_property [get_property $point pin] direction] eq "input"} {
+        lappend places $name
       }
-      if {$best ne ""} break
     }
-    if {$best eq ""} { error "metal ECO: no free spare delay cell or buffer is left for the hold miss at $end" }
+    lappend places $end
+
+    # A delay cell mends more hold, but a buffer comes first where setup is short or the miss narrow.
+    set choice ""
+    foreach place $places {
+      set setup_there [get_property [get_pins $place] slack_max]
+      set kinds [expr {$setup_there < 150 || $hold_margin - $slack < 5 ? {buf delay} : {delay buf}}]
+      foreach kind $kinds {
+        if {$setup_there > [dict get $spare_cost $kind] + $setup_margin} {
+          set choice [list $place $kind $setup_there]
+          break
+        }
+      }
+      if {$choice ne ""} break
+      emit [format "  %s can't take a spare: setup slack %.1f ps" $place $setup_there]
+    }
+    if {$choice eq ""} { error "metal ECO: no pin on the short path into $end has the setup slack for a spare" }
+    lassign $choice place kind setup_there
+
+    lassign [regexp -inline {^(.*)/([^/]+)$} $place] - inst_name pin_name
+    set inst [$block findInst $inst_name]
+    lassign [centre_of $inst] x y
+    set best ""
+    foreach candidate $free {
+      lassign $candidate name candidate_kind cx cy
+      if {$candidate_kind ne $kind} continue
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $name $distance] }
+    }
+    if {$best eq ""} { error "metal ECO: no free spare $kind is left for the hold miss at $end" }
     lassign $best spare distance
     set free [lsearch -all -inline -not -exact -index 0 $free $spare]
     set net [[[$inst findITerm $pin_name] getNet] getName]
     set new_net eco_hold_$index
     incr index
-    puts $channel "# hold of round $round at $end, [format %.1f $slack] ps in mode $mode, spare [format %.1f [expr {$distance / double($dbu)}]] um away"
+    puts $channel "# hold of round $round at $end, [format %.1f $slack] ps in mode $mode, $kind in front of $place\
+      ([format %.1f $setup_there] ps setup), spare [format %.1f [expr {$distance / double($dbu)}]] um away"
     puts $channel "take $spare"
     puts $channel "disconnect $spare/A"
     puts $channel "connect $spare/A [string map {\\ {}} $net]"
     puts $channel "net $new_net"
     puts $channel "connect $spare/Y $new_net"
-    puts $channel "disconnect $end"
-    puts $channel "connect $end $new_net"
-    emit "Hold repair: $spare in front of $end"
+    puts $channel "disconnect $place"
+    puts $channel "connect $place $new_net"
+    emit "Hold repair: $spare ($kind) in front of $place for the miss at $end"
   }
   close $channel
 }
