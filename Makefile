@@ -471,8 +471,7 @@ unit_map: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call run_stage,unit_map,DATABASE=$(BUILD)/final.odb OUT=$(BUILD)/units.csv REPORT=$(REPORTS)/units.rpt $(LAYOUT) flow/unit_map.tcl)
 	$(call run_stage,route_usage,DATABASE=$(BUILD)/final.odb OUT=$(BUILD)/route_usage.csv REPORT=$(REPORTS)/route_usage.rpt $(LAYOUT) flow/route_usage.tcl)
-	python3 flow/unit_picture.py placement $(BUILD)/units.csv "$(RUN) final|cells by unit" $(REPORTS)/psw_placement.png \
-	  $(BUILD)/spares.csv
+	python3 flow/unit_picture.py placement $(BUILD)/units.csv "$(RUN) final|cells by unit" $(REPORTS)/psw_placement.png
 	python3 flow/unit_picture.py congestion $(BUILD)/units.csv $(BUILD)/route_usage.csv $(REPORTS)/congestion_repair.rpt \
 	  "$(RUN) final|global route" $(REPORTS)/psw_congestion.png
 	@if DATABASE=$(BUILD)/final.odb OUT=$(LOGS)/unit_map_fault.csv REPORT=$(LOGS)/unit_map_fault.rpt CASE=tests/cases/unit_map_patterns.tcl \
