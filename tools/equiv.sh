@@ -163,7 +163,10 @@ cp -al "$stages" "$work/rtl/in/stages" 2>/dev/null || cp -a "$stages" "$work/rtl
 
 # JOBS
 # The gates that synthesis infers stand for the enables of the RTL. Layout copies gates, and
-# its netlist keeps every register of the synthesized one under its name.
+# its netlist keeps every register of the synthesized one under its name. After a metal-only
+# fix the patched RTL is synthesized again, which can infer other gates, or number them
+# otherwise, than the synthesis that the layout was built from (two fewer for the trial on
+# release 1.3), so the register-by-register step also takes the library gates as enables.
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -193,6 +196,7 @@ cp -al "$stages" "$work/rtl/in/stages" 2>/dev/null || cp -a "$stages" "$work/rtl
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
   echo "cloned_gates: allow"
+  [ -z "$taken" ] || echo "clock_gates: as_enables"
   echo "threads: $threads"
   echo "budget_wall_s: 1500"
   echo "report_json: 'report.json'"
