@@ -19,7 +19,7 @@ REPORTS := $(BUILD)/reports
 .PHONY: early ci measure clock_report clock_slew paths views gate_enables_case
 .PHONY: scan_flush four_state_reset unit_map abstract_check footprint power_record power_record_case
 .PHONY: signoff release full_signoff bumps clean FORCE
-.PHONY: metal_eco metal_eco_case eco_trial eco_trial_signoff port_slack
+.PHONY: metal_eco metal_eco_case eco_trial eco_trial_signoff clock_compare port_slack
 all: final
 
 synth: $(BUILD)/synth/psw.v
@@ -190,7 +190,12 @@ check_gating_case: $(BUILD)/final/psw.def
 # whole set, none missing, moved, resized or swapped, inputs tied, gate outputs open, the flops
 # clocked by a free-running leaf and on a chain, and the reach by unit, in reports/spares.rpt.
 # It must also fail on the faults that tests/cases plants, each under its own item.
-CHECK_SPARES = DATABASE=$(BUILD)/final.odb LIST=$(BUILD)/spares.csv $(LAYOUT) flow/check_spares.tcl
+# After a metal-only change, SPARES_TAKEN names its list as applied, hold repair included
+# (changes_applied.txt), and the spares that it takes count as used.
+SPARES_TAKEN ?=
+SPARE_MAP ?=
+CHECK_SPARES = DATABASE=$(BUILD)/final.odb LIST=$(BUILD)/spares.csv \
+  USED="$(if $(SPARES_TAKEN),$$(awk '$$1 == "take" { print $$2 }' $(SPARES_TAKEN)))" $(LAYOUT) flow/check_spares.tcl
 check_spares: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call run_stage,check_spares,REPORT=$(REPORTS)/spares.rpt $(CHECK_SPARES))
@@ -210,9 +215,12 @@ check_spares_case: $(BUILD)/final/psw.def
 	done < $(SPARE_FAULTS).planted
 	@echo "the spare check failed on each fault of tests/cases, as it must"
 
-# The final netlist against the RTL, with the scan outputs left out of both.
+# The final netlist against the RTL, with the scan outputs left out of both. After a metal-only
+# change the spares that it takes stay in the proof, and SPARE_MAP pairs each new register
+# with its spare flop.
+EQUIV_SPARES = $(if $(SPARES_TAKEN),SPARES_TAKEN=$(SPARES_TAKEN) SPARE_MAP=$(SPARE_MAP))
 equiv: $(BUILD)/final/psw.def $(BUILD)/synth/psw.v
-	$(call run_stage,equiv,$(EQUIVALENCE) $(BUILD)/final/psw.v $(BUILD)/synth/psw.v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL))
+	$(call run_stage,equiv,$(EQUIV_SPARES) $(EQUIVALENCE) $(BUILD)/final/psw.v $(BUILD)/synth/psw.v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL))
 	@tail -n 1 $(LOGS)/equiv.log
 
 # Each step must refute a faulty netlist from tests/cases and name the point that differs: the
@@ -248,41 +256,15 @@ metal_eco:
 	$(METAL_ECO) $(ECO_START) $(ECO_CHANGES) $(ECO_OUT)
 	@tail -n 1 $(ECO_OUT)/reports/compare.rpt
 
-# The stage must refuse each faulty list of tests/cases/metal_eco with the message that its
-# first line gives, and write nothing. The lists run on the database of release 1.2.1, whose fix
-# holds the spares that two of them take. The wire and cell check must also fail on a copy of
-# the fix's DEF with a moved cell and a cut wire.
-METAL_ECO_CASES := $(sort $(wildcard tests/cases/metal_eco/*.txt))
-METAL_ECO_REFUSALS := $(BUILD)/metal_eco_case
-metal_eco_case: $(BUILD)/final/psw.def
-	@mkdir -p $(METAL_ECO_REFUSALS)
-	@for case in $(METAL_ECO_CASES); do \
-	  name=$$(basename $$case .txt); out=$(METAL_ECO_REFUSALS)/$$name; rm -rf $$out; mkdir -p $$out; \
-	  expect=$$(sed -n '1s/^# refused: //p' $$case); \
-	  if START=$(BUILD)/final.odb CHANGES=$$case OUT=$$out REPORT=$$out/route.rpt DRC_REPORT=$$out/drc.rpt \
-	      $(LAYOUT) flow/metal_eco.tcl > $$out/log 2>&1; then \
-	    echo "the stage took the faulty list $$case"; exit 1; \
-	  elif [ -z "$$expect" ] || ! grep -F "REFUSED" $$out/log | grep -qF -- "$$expect"; then \
-	    tail -5 $$out/log; echo "the stage failed on $$case without the refusal '$$expect'"; exit 1; \
-	  elif [ -e $$out/final.odb ] || [ -e $$out/final ]; then \
-	    echo "the stage wrote views for the refused list $$case"; exit 1; \
-	  else grep -h "^REFUSED" $$out/log; fi; \
-	done; echo "the stage refused the $(words $(METAL_ECO_CASES)) faulty lists of tests/cases, as it must"
-	python3 tests/cases/metal_eco_plant.py $(BUILD)/final/psw.def $(BUILD)/changes_applied.txt \
-	  $(METAL_ECO_REFUSALS)/planted.def
-	@if python3 flow/metal_eco_compare.py $(BASE)/final/psw.def $(METAL_ECO_REFUSALS)/planted.def \
-	    $(BUILD)/changes_applied.txt --report $(METAL_ECO_REFUSALS)/planted.rpt > $(METAL_ECO_REFUSALS)/planted.log 2>&1; then \
-	  echo "the wire check passed the moved cell and cut wire of tests/cases"; exit 1; \
-	elif ! grep -q '^FAIL 1 cells moved' $(METAL_ECO_REFUSALS)/planted.log || \
-	    ! grep -q '^FAIL 1 nets outside the change list have other wires' $(METAL_ECO_REFUSALS)/planted.log; then \
-	  tail -5 $(METAL_ECO_REFUSALS)/planted.log; echo "the wire check did not judge both faults of tests/cases"; exit 1; \
-	else grep '^FAIL' $(METAL_ECO_REFUSALS)/planted.log; echo "the wire check failed on both faults, as it must"; fi
-
 # THE TRIAL CHANGE
 # The patch goes into a copy of rtl/ in the trial's folder, which is synthesized again as make
-# synth does. The change list makes the same change on the released database with spares.
+# synth does. The change list makes the same change on the released database with spares, and
+# the trial's own checks then run on the result: equivalence with the patched RTL, the spares,
+# the gating, and the clock report against the start's.
 TRIAL := tests/cases/eco_trial
-TRIAL_BUILD := build/eco_trial
+TRIAL_BUILD ?= build/eco_trial
+TRIAL_MAKE = $(MAKE) --no-print-directory -o $(TRIAL_BUILD)/final/psw.def BUILD=$(TRIAL_BUILD) RTL_DIR=$(TRIAL_BUILD)/rtl \
+  ECO_START=$(ECO_START) SPARES_TAKEN=$(TRIAL_BUILD)/changes_applied.txt SPARE_MAP=$(TRIAL)/map.txt
 eco_trial:
 	@test -f $(ECO_START)/final.odb || { echo "$(ECO_START) holds no released database: run make final"; exit 1; }
 	@rm -rf $(TRIAL_BUILD)/rtl
@@ -293,31 +275,91 @@ eco_trial:
 	$(MAKE) --no-print-directory synth BUILD=$(TRIAL_BUILD) RTL_DIR=$(TRIAL_BUILD)/rtl
 	$(MAKE) --no-print-directory $(foreach memory,$(MEMORIES),$(TRIAL_BUILD)/macros/$(memory).lib) BUILD=$(TRIAL_BUILD)
 	$(METAL_ECO) $(ECO_START) $(TRIAL)/changes.txt $(TRIAL_BUILD)
+	cp $(ECO_START)/spares.csv $(TRIAL_BUILD)/spares.csv
 	@tail -n 1 $(TRIAL_BUILD)/reports/compare.rpt
-	@status=0; \
-	  for part in check_gating clock_report; do \
-	    $(MAKE) --no-print-directory -o $(TRIAL_BUILD)/final/psw.def $$part BUILD=$(TRIAL_BUILD) || status=1; \
+	@status=0; summary=""; \
+	  for part in equiv check_spares check_gating clock_report clock_compare; do \
+	    if $(TRIAL_MAKE) $$part; then summary="$$summary PASS:$$part"; else summary="$$summary FAIL:$$part"; status=1; fi; \
 	  done; \
-	  for report in clock_func clock_shift; do \
-	    if [ -f $(ECO_START)/reports/$$report.rpt ]; then \
-	      echo "== $$report against the start"; diff $(ECO_START)/reports/$$report.rpt $(TRIAL_BUILD)/reports/$$report.rpt || true; \
-	    fi; \
-	  done; \
+	  echo "== eco_trial summary"; for line in $$summary; do echo "$$line" | tr ':' ' '; done; \
 	  exit $$status
 
-# The trial's own sign-off, with its frozen start and goals. TRIAL_SIGNOFF_FLAGS=-D start=FOLDER
-# takes another released build as the start.
-TRIAL_CHECKS := frozen,equiv,rtl,structure,timing,routing,drc,lvs
+# The clock report of a metal-only change against that of its start, which make clock_report
+# writes there: the same lines, with every figure within 0.5 ps, since new signal wires beside
+# the tree's wires change their coupling a little. It must also fail on a copy with one arrival
+# moved by 2 ps.
+clock_compare:
+	@mkdir -p $(LOGS)
+	@status=0; for mode in func shift; do \
+	  if [ ! -f $(ECO_START)/reports/clock_$$mode.rpt ] || [ ! -f $(REPORTS)/clock_$$mode.rpt ]; then \
+	    echo "clock_compare: no clock report of $(ECO_START) or $(BUILD) in mode $$mode: run make clock_report on both"; status=1; continue; fi; \
+	  python3 flow/clock_compare.py $(ECO_START)/reports/clock_$$mode.rpt $(REPORTS)/clock_$$mode.rpt 0.5 \
+	    > $(LOGS)/clock_compare_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|clock_compare)' $(LOGS)/clock_compare_$$mode.log || { tail -5 $(LOGS)/clock_compare_$$mode.log; status=1; }; \
+	done; exit $$status
+	sh tests/cases/clock_moved.sh $(REPORTS)/clock_func.rpt $(LOGS)/clock_moved.rpt
+	@if python3 flow/clock_compare.py $(ECO_START)/reports/clock_func.rpt $(LOGS)/clock_moved.rpt 0.5 > $(LOGS)/clock_compare_fault.log 2>&1; then \
+	  echo "clock_compare passed the moved arrival of tests/cases"; exit 1; \
+	elif ! grep -q 'FAIL line .* moves by 2.0' $(LOGS)/clock_compare_fault.log; then \
+	  tail -5 $(LOGS)/clock_compare_fault.log; echo "clock_compare did not judge the moved arrival of tests/cases"; exit 1; \
+	else echo "clock_compare failed the moved arrival, as it must"; fi
+
+# The stage must refuse each faulty list of tests/cases/metal_eco with the message that its
+# first line gives, and write nothing. The lists run on the trial's database, which holds the
+# spares that two of them take, so make eco_trial comes first. The hold repair must stop, and
+# write no line, where spares cost more than every pin of a short path has: at a margin of
+# 35 ps the trial's own short path misses hold. The wire and cell check must also fail on a
+# copy of the trial's DEF with a moved cell and a cut wire, against the start's DEF.
+METAL_ECO_CASES := $(sort $(wildcard tests/cases/metal_eco/*.txt))
+METAL_ECO_REFUSALS := $(TRIAL_BUILD)/metal_eco_case
+metal_eco_case:
+	@test -f $(TRIAL_BUILD)/changes_applied.txt -a -f $(TRIAL_BUILD)/final.odb || { echo "$(TRIAL_BUILD) holds no trial: run make eco_trial"; exit 1; }
+	@test -f $(ECO_START)/final/psw.def || { echo "$(ECO_START) holds no released DEF: run make final"; exit 1; }
+	@mkdir -p $(METAL_ECO_REFUSALS)
+	@for case in $(METAL_ECO_CASES); do \
+	  name=$$(basename $$case .txt); out=$(METAL_ECO_REFUSALS)/$$name; rm -rf $$out; mkdir -p $$out; \
+	  expect=$$(sed -n '1s/^# refused: //p' $$case); \
+	  if START=$(TRIAL_BUILD)/final.odb CHANGES=$$case OUT=$$out REPORT=$$out/route.rpt DRC_REPORT=$$out/drc.rpt \
+	      $(LAYOUT) flow/metal_eco.tcl > $$out/log 2>&1; then \
+	    echo "the stage took the faulty list $$case"; exit 1; \
+	  elif [ -z "$$expect" ] || ! grep -F "REFUSED" $$out/log | grep -qF -- "$$expect"; then \
+	    tail -5 $$out/log; echo "the stage failed on $$case without the refusal '$$expect'"; exit 1; \
+	  elif [ -e $$out/final.odb ] || [ -e $$out/final ]; then \
+	    echo "the stage wrote views for the refused list $$case"; exit 1; \
+	  else grep -h "^REFUSED" $$out/log; fi; \
+	done; echo "the stage refused the $(words $(METAL_ECO_CASES)) faulty lists of tests/cases, as it must"
+	@out=$(METAL_ECO_REFUSALS)/hold_tight; rm -rf $$out; mkdir -p $$out; : > $$out/hold_changes.txt; \
+	  if MODE=func ROUND=1 HOLD_MARGIN=35 DATABASE=$(TRIAL_BUILD)/final.odb SPEF=$(TRIAL_BUILD)/final/psw.spef \
+	      CHANGES=$(TRIAL_BUILD)/changes_applied.txt MEND=$$out/hold_changes.txt REPORT=$$out/timing.rpt \
+	      CASE=tests/cases/metal_eco_hold_tight.tcl $(LAYOUT) flow/metal_eco_timing.tcl > $$out/log 2>&1; then \
+	    echo "the hold repair placed a spare that no path had the setup slack for"; exit 1; \
+	  elif ! grep -q 'has the setup slack for a spare' $$out/log || [ -s $$out/hold_changes.txt ]; then \
+	    tail -5 $$out/log; echo "the hold repair did not stop on the costs of tests/cases/metal_eco_hold_tight.tcl"; exit 1; \
+	  else grep -o 'no pin on the short path .*' $$out/log; echo "the hold repair stopped where no pin could take a spare, as it must"; fi
+	python3 tests/cases/metal_eco_plant.py $(TRIAL_BUILD)/final/psw.def $(TRIAL_BUILD)/changes_applied.txt \
+	  $(METAL_ECO_REFUSALS)/planted.def
+	@if python3 flow/metal_eco_compare.py $(ECO_START)/final/psw.def $(METAL_ECO_REFUSALS)/planted.def \
+	    $(TRIAL_BUILD)/changes_applied.txt --report $(METAL_ECO_REFUSALS)/planted.rpt > $(METAL_ECO_REFUSALS)/planted.log 2>&1; then \
+	  echo "the wire check passed the moved cell and cut wire of tests/cases"; exit 1; \
+	elif ! grep -q '^FAIL 1 cells moved' $(METAL_ECO_REFUSALS)/planted.log || \
+	    ! grep -q '^FAIL 1 nets outside the change list have other wires' $(METAL_ECO_REFUSALS)/planted.log; then \
+	  tail -5 $(METAL_ECO_REFUSALS)/planted.log; echo "the wire check did not judge both faults of tests/cases"; exit 1; \
+	else grep '^FAIL' $(METAL_ECO_REFUSALS)/planted.log; echo "the wire check failed on both faults, as it must"; fi
+	@rm -f $(METAL_ECO_REFUSALS)/planted.def
+
+# The trial's own sign-off, whole, with its frozen start and goals, on TRIAL_BUILD and
+# ECO_START. It runs once, alone, after make eco_trial.
 TRIAL_SIGNOFF_FLAGS ?=
 eco_trial_signoff:
 	@mkdir -p $(TRIAL_BUILD)/logs
 	@start=$$(date +%s); status=0; \
-	  signoff run $(TRIAL)/psw_eco_trial.toml -j $(SIGNOFF_JOBS) --only $(TRIAL_CHECKS) $(TRIAL_SIGNOFF_FLAGS) --out build/signoff/eco_trial \
+	  signoff run $(TRIAL)/psw_eco_trial.toml -j $(SIGNOFF_JOBS) -D out=$(TRIAL_BUILD) -D start=$(ECO_START) \
+	    $(TRIAL_SIGNOFF_FLAGS) --out build/signoff/eco_trial \
 	    > $(TRIAL_BUILD)/logs/signoff.log 2>&1 || status=$$?; \
 	  verdict=$$(tail -n 1 $(TRIAL_BUILD)/logs/signoff.log); \
 	  echo "eco_trial_signoff $$(( $$(date +%s) - start )) s, exit $$status, $$verdict"; \
 	  case "$$status $$verdict" in \
-	    "0 SIGNOFF PARTIAL"*) ;; \
+	    "0 SIGNOFF PASS"*) ;; \
 	    *) tail -n 40 $(TRIAL_BUILD)/logs/signoff.log; exit 1 ;; \
 	  esac
 
@@ -471,7 +513,8 @@ unit_map: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call run_stage,unit_map,DATABASE=$(BUILD)/final.odb OUT=$(BUILD)/units.csv REPORT=$(REPORTS)/units.rpt $(LAYOUT) flow/unit_map.tcl)
 	$(call run_stage,route_usage,DATABASE=$(BUILD)/final.odb OUT=$(BUILD)/route_usage.csv REPORT=$(REPORTS)/route_usage.rpt $(LAYOUT) flow/route_usage.tcl)
-	python3 flow/unit_picture.py placement $(BUILD)/units.csv "$(RUN) final|cells by unit" $(REPORTS)/psw_placement.png
+	python3 flow/unit_picture.py placement $(BUILD)/units.csv "$(RUN) final|cells by unit" $(REPORTS)/psw_placement.png \
+	  $(if $(SPARES_TAKEN),$(BUILD)/spares.csv $(SPARES_TAKEN))
 	python3 flow/unit_picture.py congestion $(BUILD)/units.csv $(BUILD)/route_usage.csv $(REPORTS)/congestion_repair.rpt \
 	  "$(RUN) final|global route" $(REPORTS)/psw_congestion.png
 	@if DATABASE=$(BUILD)/final.odb OUT=$(LOGS)/unit_map_fault.csv REPORT=$(LOGS)/unit_map_fault.rpt CASE=tests/cases/unit_map_patterns.tcl \

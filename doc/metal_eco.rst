@@ -101,25 +101,22 @@ For each touched net the comparison also gives the metal taken off and added, in
 Segments on one line of one layer are first joined into runs, so that a segment which the router split where a branch starts counts as the same metal.
 A net that lost no pin but lost metal is marked as having kept parts moved.
 The sums by layer give the mask layers that differ. A via counts on its cut layer and on both metals.
-``make metal_eco_case`` shows that the comparison fails on a copy of the fixed DEF of release 1.2.1 with one cell moved by a site and one wire piece of an untouched net removed, that the stage refuses each faulty list in ``tests/cases/metal_eco``, and that the hold repair stops, with no line written, where every pin of a short path lacks the setup slack for a spare (``tests/cases/metal_eco_hold_tight.tcl``).
+``make metal_eco_case``, after ``make eco_trial``, shows that the comparison fails on a copy of the trial's DEF with one cell moved by a site and one wire piece of an untouched net removed, that the stage refuses each faulty list in ``tests/cases/metal_eco`` on the trial's database, whose taken spares two of the lists name, and that the hold repair stops, with no line written, where every pin of a short path lacks the setup slack for a spare (``tests/cases/metal_eco_hold_tight.tcl``).
 
 Trial change
 ------------
 
-The trial in ``tests/cases/eco_trial`` shows the stage before a fix needs it. It started on run39 (run record eco_trial1) and now starts on the build of release 1.2.1 (run record eco_trial2), whose fix holds 27 of the spares.
+The trial in ``tests/cases/eco_trial`` shows the stage before a fix needs it. It started on run39 (run record eco_trial1), moved to the build of release 1.2.1 (eco_trial2), and now starts on the routed database of release 1.3 with every spare free (eco_trial3).
 It is not released.
-It holds the RTL patch, the change list and the sign-off configuration, and ``make eco_trial`` applies the patch to a copy of the head RTL, synthesizes it, and runs the stage, the gating check and the clock report in ``build/eco_trial``.
-``make eco_trial_signoff`` runs its sign-off.
+It holds the RTL patch, the change list, the map of its new register to a spare flop and the sign-off configuration.
+``make eco_trial ECO_START=RELEASE`` applies the patch to a copy of the head RTL in ``TRIAL_BUILD`` (``build/eco_trial``), synthesizes it, runs the stage, and then runs the trial's own checks there: equivalence of the trial's netlist with the patched RTL (the spares that ``changes_applied.txt`` takes stay in the proof, and ``map.txt`` names the new register's spare flop), the spare check with those spares counted as used, the gating check, the clock report, and the clock report against the start's (``make clock_compare``, within 0.5 ps, which must also fail on the arrival that ``tests/cases/clock_moved.sh`` moves by 2 ps).
+``make eco_trial_signoff`` runs its whole sign-off once.
 
-The patch makes two changes in the maps unit:
-
-* A term on the maps unit's nearest-critical path, the read word into ``cfg_rdata[4]`` (+25.2 ps at SS on 1.2.1). A map response clears bit 4 when a commit was armed in the cycle before (``armed_seen``, a register of ``commit_armed`` in a spare flop). An OAI22 drives the other input of the path's last gate, so the path loses 0.8 ps. A term in series would cost two more stages, about 49 ps by the path's own gate delays, which the path does not have.
-* An added register stage into a clock gate's enable. Port 0's ingress map loads active groups 0 and 1, which hold the first shadow block, in the cycle after a write into that block.
-  The write is registered in ``follow_write`` on the running clock, and the copy gates' enable becomes ``copy_enable || follow_write``.
-  A spare flop holds ``follow_write``, and a spare NAND2 of the two QN outputs drives the enables of the five gates of groups 0 and 1 (the two gates of the RTL and the tree builder's three copies).
-  This is the first way that the plan allows for a term into a gate's enable: a flop on the running clock, with the extra cycle in the RTL.
-
-No touched path of either trial came under the hold margin of its day, so the stage's hold repair has run only on scratch copies (run records eco_trial2 and eco_branch1).
+The patch puts one term into the engine loop.
+The defect change flag of the picked OAM event (``event_data[7]``, +102.8 ps of setup at SS) is inverted in the cycle after port 3's ready pulse, from a register of ``!oam_ev_ready[3]`` (``ready_idle``).
+No event is picked in that cycle, because ready pulses are four cycles apart, so the ports see no change and the locked testbench still holds.
+A spare XOR2 goes in series between the OR4 that forms the flag and the register, which is the case that the control classes' margin is kept for, and a spare flop holds ``ready_idle``.
+The new short path from that flop through the XOR2 misses the hold margin at an end whose setup after the XOR2 is below the cost of a spare buffer, so the stage's repair runs on the real database and puts its buffer on the branch, in front of the XOR2's second input.
 
 Hold repair
 -----------
@@ -144,6 +141,6 @@ Sign-off of a fix
 -----------------
 
 ``tests/cases/eco_trial/psw_eco_trial.toml`` includes the release's limits and bumps and repeats its modes, macros, scan and crossing entries.
-Its files are the patched netlist and the stage's views, its design file is the patched copy's, written into the build by ``make eco_trial``, and its ``[frozen]`` table keeps the base layers, pins, outline and ports of the start.
-Its goals allow no cell added, removed, moved or resized, and no more nets routed again than the list touches.
+Its files are the patched netlist and the stage's views, its design file is the patched copy's, written into the trial's folder by ``make eco_trial``, and its ``[frozen]`` table keeps the base layers, pins, outline and ports of the start and the mask layers above those that the change needs (V4 to M9 for the trial).
+Its goals allow no cell added, removed, moved or resized and no more nets routed again than the list and its hold repair touch, and they keep the release's setup and power goals.
 The fix of release 1.2.1 follows the same pattern: its change list and map are in ``eco/release_1.2.1``, and its configuration is the head's ``signoff/psw.toml`` (plan, section Release 1.2.1).
