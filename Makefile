@@ -383,7 +383,8 @@ early: $(BUILD)/place.def
 	$(call signoff_run,ci-early,--early $(BUILD)/place.def)
 
 # The function checks, the layout from synthesis through detailed routing with its checks, the
-# final layout's own checks, and equivalence of the final netlist with the RTL.
+# final layout's own checks, equivalence of the final netlist with the RTL, and the metal-only
+# trial with the stage's refusal cases.
 ci:
 	$(call signoff_run,ci-function,--only $(CI_CHECKS))
 	$(MAKE) gate_enables_case
@@ -394,6 +395,8 @@ ci:
 	$(MAKE) check_spares
 	$(MAKE) check_spares_case
 	$(MAKE) equiv
+	$(MAKE) eco_trial
+	$(MAKE) metal_eco_case
 	$(MAKE) early
 
 # Targets that sign-off does not measure: SLVT share of the netlist, utilization, hold-buffer
@@ -704,7 +707,7 @@ signoff:
 	@$(MAKE) --no-print-directory final
 	@status=0; summary=""; \
 	  for part in full_signoff measure clock_report check_gating check_gating_case check_spares check_spares_case equiv equiv_fault \
-	      scan_flush four_state_reset views abstract_check footprint paths port_slack clock_slew unit_map power_record power_record_case; do \
+	      scan_flush four_state_reset views abstract_check footprint paths port_slack clock_slew unit_map power_record power_record_case eco_trial metal_eco_case; do \
 	    if $(MAKE) --no-print-directory $$part; then summary="$$summary PASS:$$part"; else summary="$$summary FAIL:$$part"; status=1; fi; \
 	  done; \
 	  echo "== signoff summary"; for line in $$summary; do echo "$$line" | tr ':' ' '; done; \
