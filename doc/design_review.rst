@@ -217,3 +217,33 @@ The plan's section Release 1.2.1 was read once more against the RTL, bench, equi
      - medium
      - rtl/, tb/, model/ and doc/ describe release 1.2.1. make builds the base layers of 1.2 at the release commit in a clone under the build folder, so that later flow changes never move them, and applies the fix's change list to that build's routed database.
      - a clean clone builds the base (its final DEF equals run39's), applies the fix and signs it off, and the fixed netlist is proved equal to the head RTL synthesized (run record release_1.2.1)
+
+Reading of release 1.3
+----------------------
+
+The plan's section Release 1.3 was read against the run records of 1.2 and 1.2.1, the clock and metal-only stages and the kit's Liberty, with cases worked through it. The section was then rewritten with the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - A block-wide margin of +30 ps at sign-off reads about +25 ps in the flow's extraction, the view by which the metal-only stage judges a fix. A spare gate in series costs 30 to 50 ps at SS (51 ps for a BUFx4 6.4 um from its load in eco_trial2, 90 ps for the fix of 1.2.1 at bit 4 of the read word), so every term in series still fails, and only a side-input term fits, as it already does at +17 ps.
+     - high
+     - The block-wide margin stays at +30 ps for its own reasons (the 5 ps extraction gap, the typical-only memory views, and the +41.3 ps that the netlist reached before the islands). The control classes (engine loop, maps and commit, crossing, gate enable) hold at least +55 ps at SS in the flow's extraction, and ``make paths`` fails on a miss. Path OAM's second stage keeps the block-wide margin, and a fix there enters at a side input or through a spare flop.
+     - the setup goal of signoff15 and signoff16, ``make paths`` on run43 in ``make signoff`` (control classes +72.9 to +92.7 ps, run record paths3), and the trial's spare XOR2 in series on the engine's ``event_data[7]``, which meets at +36.1 ps (run record eco_trial3). That XOR2 cost 66.7 ps, more than the 50 ps that the margin was set for, which eco_trial3 lists as a finding.
+   * - R24
+     - The metal-only stage mends a hold miss with a spare buffer in front of the end, which puts it on all paths into that end. With a hold margin of 35 ps in eco_trial2, hold at ``cfg_rdata[4]`` went from 29.1 to 50.7 ps and setup from +24.4 to -26.8 ps, and the stage stopped. A side-input term makes this kind of short path into a near-critical end.
+     - medium
+     - The hold spare goes on the short path's branch, between its launch and the spare input that the change connects. A spare at the end is used only where the end's setup slack exceeds the spare's cost and the margin.
+     - the trial on 1.3 (run record eco_trial3): the new register's short path missed the stage's 15 ps by 0.3 ps at an end with 36.4 ps of setup, and the stage put a spare buffer ahead of the XOR2's input on that branch (hold +27.6 ps, setup at the end kept at +36.1 ps)
+   * - R25
+     - A register file's ``rclk`` and ``wclk`` (25 fF each) hang on one buffer of about 50 fF load, which a BUFx8 drives at about 83 ps at SS, and inner tree nets of 38 to 48 fF on a BUFx8 give 65 to 80 ps. The leaf balance judges arrival only, and no run had read memory clock pins or inner pins.
+     - high
+     - Memory clock buffers get a size floor (a buffer per pin, or a larger shared one), and nets feeding clock gates and leaf buffers get floors too. Early leaves and memories are delayed by a buffer ahead of their driver, not by sizing it down. The clock stage prints the slew from its estimate before routing.
+     - our clock slew check at each tree pin at SS, TT and FF in both modes in ``make signoff`` (run43: worst 49.7 ps at SS, run record clock_slew2; signoff15 and signoff16), and its failure on the memory clock buffer that tests/cases/clock_slew_fault.tcl swaps for a BUFx2

@@ -513,6 +513,16 @@ A fix that changes metal near the clock tree can move the port budgets' referenc
 
 Release 1.2.1 is such a fix on the base layers of release 1.2 (run40 on run39). Its views replace those of 1.2, and their manifest names each view that differs. The outline, pins, LEF pin shapes and ports are the same, the timing figures of this note hold for it within 0.1 ps, every port group's slack moved by 0.08 ps or less (run record eco_fix1), and the worst hold inside the block is +8.7 ps at FF, on the fix's own path. ``ahb_irq`` also rises for FAR_END once software sets IRQ_MASK bit 4.
 
+Release 1.3
+-----------
+
+Release 1.3 is laid out again from the RTL of 1.2.1 (run43, and run44 from a clean clone with the same final DEF). Its outline, die, rows, pin shapes and memory places equal those of 1.2, which ``make footprint`` checks against a reference written from 1.2's abstract, so the chip's floorplan and pin plan stay.
+Every other view is new, and the manifest of its hand-off folder names each view that differs from 1.2.1's. The tables of this note are of run39 and are not repeated for 1.3: its insertion at SS, TT and FF is 322.3, 241.8 and 198.4 ps and its skew with the memories' internal arrivals 46.3, 45.7 and 47.3 ps (make clock_report), and the latency reports of the hand-off give the figures that the chip tree balances to.
+
+* Both modes' SDC now limit the transition on clock paths to 60 ps. The block meets it at every tree pin at SS, TT and FF (worst 49.7 ps at SS, run record clock_slew2), and the chip's tree should bring ``clk_core`` and ``clk_fab`` to the pins within it. From the constraints' BUFx4 driving cell the root pin reads 45.1 ps at SS.
+* Setup inside the block has at least +30 ps at SS at sign-off, and the control classes at least +55 ps in the flow's own extraction (run record paths3), so that a later metal-only fix in series on a control path still meets. The worst hold inside the block stays near the flow's 10 ps margin (+8.5 ps at FF in sign-off's extraction, into a memory's write address).
+* Every spare cell is free again, in the islands of 1.2.
+
 Known limits
 ------------
 

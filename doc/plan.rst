@@ -995,11 +995,13 @@ The 64x256 drives 256 bit columns and takes a second driver stage of about 20 ps
 The kit gives these macros a typical view only, so the arrivals are estimates.
 Insertion from the south root is expected at about 330 to 360 ps.
 
-The tree builder takes BUFx16f for the root and its upper levels, beside BUFx4 to BUFx12.
-After the tree, the clock stage sizes each leaf driver (a leaf buffer or a gate) by the mean arrival of its flops at SS on placement estimates, for up to six rounds.
-A driver whose flops arrive more than 8 ps after the mean register arrival becomes one size larger (its own driver, where it is the largest size), and one whose flops arrive more than 10 ps before the mean becomes one size smaller.
-A driver that is early at its smallest size gets a buffer in front of it, but only on a net that reaches the root through buffers alone, so that no gate has two buffer levels between it and its flops.
-With the spare flops in the tree this brought insertion at SS from 384.8 to 324.9 ps and skew from 65.1 to 51.7 ps (run39, run record spares1).
+The tree builder takes BUFx16f for the root and its upper levels, beside BUFx4 to BUFx12, and builds to the constraints' 60 ps limit on clock transition.
+The clock stage then holds every tree net to 50 ps on its own estimate at SS, which leaves room for the routed wires: a driver with a pin over that aim becomes larger, up to BUFx24 for buffers.
+Each memory gets its own buffer beside its clock pins, a BUFx16f for a register file's two pins and a BUFx10 for a single pin, and is never made smaller than that.
+After the memories, the stage balances each leaf driver (a leaf buffer or a gate) by the mean arrival of its flops at SS on placement estimates, for up to six rounds.
+A driver whose flops arrive more than 8 ps after the mean register arrival becomes one size larger (its own driver, where it is the largest size).
+One whose flops arrive more than 10 ps before the mean is delayed by a BUFx3 ahead of it, never by sizing it down, and a leaf behind a gate has its gate delayed instead, so that no gate has two buffer levels between it and its flops.
+In release 1.2 an early driver was made smaller, which took the slew at the register clock pins to 77.5 ps at SS (run record clock_slew1); section Release 1.3 gives the change.
 
 ``clk_fab`` has its own small tree for the slave, the crossing's fabric side and the reset synchronizers.
 The two clocks are asynchronous, and the paths between them are bounded as stated in section Configuration and crossings.
@@ -1347,8 +1349,113 @@ Source and build
 Sign-off
 ~~~~~~~~
 
-The sign-off configuration of the head (``signoff/psw.toml``) is that of 1.2.1. It has the release's limits and bumps, a frozen start on the final DEF of the base build (base layers, pins, outline, ports and the layers above M7), goals of no cell added, removed, moved or resized, at most the 57 nets that the change list touches routed again, and workload power of at most 130 mW.
+The sign-off configuration of 1.2.1 (``signoff/psw.toml`` at its release commit 338ee4f) has the release's limits and bumps, a frozen start on the final DEF of the base build (base layers, pins, outline, ports and the layers above M7), goals of no cell added, removed, moved or resized, at most the 57 nets that the change list touches routed again, and workload power of at most 130 mW.
 Our own checks run on the fixed build as for 1.2, with the clock report against that of the base build, the spare check with the taken spares counted as used, and the port slack by group.
+
+Release 1.3
+-----------
+
+Release 1.3 is an all-layer revision of release 1.2.1.
+We lay out the RTL of 1.2.1 again from synthesis on, with no change list and no base layers from an older commit. The fix of 1.2.1 is then part of the netlist, and all spare cells are free.
+The function is that of 1.2.1, cycle for cycle at the ports and registers, and the testbench and reference model of 1.2.1 pass unchanged.
+The RTL changes only where a report shows a path that repair can't bring to its margin, and such a change keeps the behaviour at the ports and registers and the latency of 70 cycles.
+
+The footprint of 1.2 is kept for the chip's floorplan: the outline, die, core, rows, pin places and edges, and the memory places.
+The pins of the head netlist would move under the region-based pin placer, so the floorplan places each signal pin where release 1.2 had it, from a reference written from 1.2's abstract and final DEF (``flow/footprint_1.2.txt``, by ``flow/footprint.py``). ``make footprint`` compares the abstract's outline and pin shapes, the die, core, rows and memory places with that reference, and fails on any difference.
+The spare islands keep their places, their mix and their reach (10 um in the control units, 20 um elsewhere).
+The revision also wins back the setup margin that 1.2 lost, and puts a transition limit on the clock tree.
+
+Setup margins
+~~~~~~~~~~~~~
+
+Setup at SS fell from +41.3 ps in 1.1 to +17.3 ps in 1.2 on the same netlist (signoff9 and signoff11).
+Run record setup_trace1 traced the loss to cell delay that repair left at a margin of 0, with x1 cells on path OAM's second stage, and found no detour around the islands.
+We hold two margins.
+
+The block-wide margin is a worst setup slack of at least +30 ps at SS at sign-off, in both modes, and it is a goal of the sign-off configuration.
+It covers the 5 ps by which the flow's extraction reads worse than sign-off's, and the error that the memories' typical-only views leave in paths through a memory.
+It is also below what the netlist reached before the islands (+41.3 ps in 1.1).
+
+The control classes are where a metal-only fix goes: engine loop, maps and commit (with the configuration registers), crossing, and gate enable.
+They hold at least +55 ps at SS in the flow's extraction, because that is the view by which the metal-only stage judges a fix.
+A spare gate in series on a control path costs about 30 to 50 ps at SS. In eco_trial2 one spare BUFx4 6.4 um from its load took 51 ps at ``cfg_rdata[4]`` (+24.4 to -26.8 ps), and the fix of 1.2.1 took 90 ps from bit 4 of the read word (+115.4 to +25.2 ps).
+At +30 ps at sign-off the stage would see about +25 ps, and only a term at a last gate's side input would fit, as it already does at +17 ps.
+At +55 ps a term of about 50 ps in series still meets. A change as large as that of 1.2.1 still needs a path with more slack, or a side input.
+
+.. list-table:: Worst setup slack of the control classes at SS, flow's extraction (ps)
+   :header-rows: 1
+
+   * - class
+     - 1.2.1 (run40, run record paths2)
+     - 1.3 bar
+   * - engine loop
+     - +41.9
+     - +55
+   * - maps and commit
+     - +25.2
+     - +55
+   * - crossing
+     - +47.3
+     - +55
+   * - gate enable
+     - +61.8
+     - +55
+
+``make paths`` reports each class, and in ``make signoff`` it fails when a control class is under +55 ps.
+Path OAM's second stage is the block's worst path and keeps the block-wide margin only. A fix there must enter at a side input, or through a spare flop with an extra cycle in the RTL patch.
+
+Repair works to these margins, since a margin of 0 is what lost them in 1.2:
+
+* Setup repair works to a margin of 35 ps in placement, after the tree, on global routes and in the ECO stage on the extracted wires. That is the +30 ps goal and the 5 ps by which the flow's extraction reads worse than sign-off's.
+* The capture registers of the control classes get 25 ps of extra setup uncertainty in the layout scripts, so repair aims at +60 ps there, 5 ps above the bar. These are the registers of the engine, the maps and the crossing, and every register captured from a crossing register (about 21,800 clock pins), and ``clk_fab``. The extra uncertainty is not in the sign-off constraints, which keep the specification's.
+  Clock-gate enables get none, because an uncertainty on a gate's clock pin reaches every flop behind the gate. They held +92.7 ps in run43 without it.
+* No RTL change was needed: repair reached both margins in run43 (run record paths3).
+* Upsizing and buffering come first. SLVT stays within 25% of cells (5.3% in 1.2.1) and workload power within 130 mW (123.4 mW in 1.2.1).
+
+Hold must stay non-negative at FF in both modes, with the flow's repair margin of 10 ps, and hold buffers under 7% of cell area.
+
+Clock transition
+~~~~~~~~~~~~~~~~
+
+The constraints of both modes limit the transition on clock paths to 60 ps, about a tenth of the 640 ps period.
+In 1.2 the leaf balance delayed early leaves by shrinking 99 leaf drivers, gate copies among them, and the slew at the register clock pins rose from 26.6 to 50.3 ps at TT and from 39.6 to 77.5 ps at SS (run record clock_slew1).
+Sign-off reads only the register clock pins, at TT.
+
+The router's timer reads the limit at the tree's pins too, so the ECO stage counts a clock pin within 5% of it as a slew violation that its repair can't mend, and the tree is built with room below it. The constraint also states the intent for integration, and our own script is the check.
+It reads the slew at each pin of the tree (the root, buffers, clock gates, and the flop and memory clock pins) at SS, TT and FF in both modes on the final layout, and ``make signoff`` fails on any pin over 60 ps. It must also fail on its bad input in tests/cases.
+The clock stage prints the same figure from its estimate, to show a miss before routing.
+
+The tree is built to meet the limit at SS:
+
+* Memory clock buffers get a size floor: a BUFx16f for a register file's two pins and a BUFx10 for a single pin, never made smaller afterwards. A register file's ``rclk`` and ``wclk`` are 25 fF each. On one buffer the pair is about 50 fF, which a BUFx8 drives at about 83 ps at SS, and a BUFx4 into one pin gives about 77 ps. Each memory clock pin therefore gets a buffer to itself, or the pair a larger shared one.
+* Nets that feed clock gates and leaf buffers get a floor too: the clock stage upsizes the driver of every tree net with a pin over 50 ps on its own estimate at SS, up to BUFx24 for buffers. Inner nets of 38 to 48 fF on a BUFx8 give 65 to 80 ps at SS.
+* An early leaf or memory is delayed by a buffer ahead of its driver, and its driver is not sized down. A delay step (a BUFx3) should be smaller than the balance's window of 18 ps (10 ps early to 8 ps late, section Clocking), or a leaf jumps from early to late. In run43 the step is 17.8 ps on average but 9.9 to 26.9 ps for single leaves, so some leaves overshoot and are pulled back by a larger driver, and the balance has not settled after its six rounds (run record clock_slew2).
+
+The clock power that the floors and delay buffers add counts within 130 mW.
+Insertion at most 380 ps and skew at most 60 ps with the memories' stated arrivals still hold, with each gate at most one buffer level ahead of its flops.
+
+Metal-only ECOs on 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only stage and its checks carry over to the new base (note Metal-only ECOs).
+Up to 1.2.1 the stage mended a hold miss with a spare buffer in front of the failing end, which then sits on all paths into that end.
+In eco_trial2's run with a hold margin of 35 ps, such a buffer took hold at ``cfg_rdata[4]`` from 29.1 to 50.7 ps and setup from +24.4 to -26.8 ps, and the stage stopped.
+A term at a last gate's side input makes this kind of short path into a near-critical end.
+
+On 1.3 the hold spare goes on the short path's branch, between its launch and the spare input that the change connects. The long paths into the same end then keep their setup.
+A spare at the end itself is used only where the end's setup slack exceeds the spare's cost and the margin.
+
+The trial change runs on the routed database of 1.3 with spares chosen by distance, and its configuration is run once whole. It has two parts:
+
+* one spare gate in series on a control path at the control classes' margin, which must meet timing,
+* one term whose short path needs hold repair at an end whose setup slack could not take a buffer, to run the repair on a real database.
+
+Sign-off of 1.3
+~~~~~~~~~~~~~~~
+
+The configuration of 1.3 has the locked limits and bumps, and goals of setup slack at least +30 ps and workload power at most 130 mW.
+One whole ``signoff run`` with ``--record`` must end SIGNOFF PASS, and then the same with ``--release`` on the same build. Its fault checks copy the project and its build, and the build folder needs room for them.
+Our own checks run as for 1.2, with the clock slew check and the control classes' margin added.
 
 Test
 ----

@@ -1,8 +1,8 @@
 eco_trial3: the metal-only trial on release 1.3
 ================================================
 
-The trial change of ``tests/cases/eco_trial`` now starts from the routed database of release 1.3 (flow run r13c), in which every spare is free.
-We ran ``make eco_trial THREADS=4 ECO_START=<r13c>`` and then ``make metal_eco_case`` with the same folders.
+The trial change of ``tests/cases/eco_trial`` now starts from the routed database of release 1.3 (flow run run43), in which every spare is free.
+We ran ``make eco_trial THREADS=4 ECO_START=<run43>`` and then ``make metal_eco_case`` with the same folders.
 The change is not released, and its sign-off was not run.
 
 The trial has one term, in the engine loop.
@@ -56,7 +56,7 @@ Slack
 -----
 
 Setup at SS and hold at FF, in the flow's extraction, from the stage's reports (ps).
-Before is r13c, round 1 is the change alone, and after is the final round with the hold repair.
+Before is run43, round 1 is the change alone, and after is the final round with the hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ Checks
   The spare flop first held ``oam_ev_ready[3]`` through its QN net, inverted against the synthesized register, which equivalence refuted at ``ready_seen`` and ``event_data[7]``. The RTL register is therefore ``ready_idle``, the inverse, which the spare flop holds as it is wired.
 * Spare check: every item passes, with 3 spares counted as used.
 * Gating check: every item passes (1,864 gates, none of 1,722 enable registers behind a gate).
-* Clock report: insertion 322.3 ps and skew 46.3 ps at SS, and both modes match r13c's line for line (no figure moved).
+* Clock report: insertion 322.3 ps and skew 46.3 ps at SS, and both modes match run43's line for line (no figure moved).
   The comparison failed on the arrival that ``tests/cases/clock_moved.sh`` moves by 2 ps.
 * The testbench on the patched RTL, in a part run of the trial's configuration (``--only design,bench``): both pass, with 8 blocks per cycle and a latency of 70 cycles.
 * ``make metal_eco_case`` on the trial's database refused the seven faulty lists, stopped the hold repair at a margin of 35 ps with "no pin on the short path into spare_r09_c01_flop/D has the setup slack for a spare" and no line written, and failed the comparison on the planted DEF with one moved cell and one cut wire.
@@ -122,7 +122,7 @@ What was not met or not run
 
 * The XOR2 cost 66.7 ps in series, more than the 50 ps for which the control classes keep +55 ps. On an end at exactly +55 ps the same term would end at about -12 ps.
   A scratch run put the SLVT XOR2 of island r09_c11 in series into ``reply_table[1]``, the engine loop's worst end, and took it from +92.5 to +41.5 ps (51.0 ps). That list is not kept.
-* The term's end, at +36.1 ps, is now the worst setup end of the block in the flow's extraction (r13c's worst is +40.8 ps in path OAM).
+* The term's end, at +36.1 ps, is now the worst setup end of the block in the flow's extraction (run43's worst is +40.8 ps in path OAM).
 * The hold miss is 0.3 ps under the margin. A database rebuilt from the same netlist may place the spare flop's leaf otherwise and not miss, and then the repair does not run.
 * The term has no effect at the ports. This keeps the locked testbench passing, but no run of the testbench shows a change, and the new register and XOR2 serve only the trial.
 * The trial's whole sign-off was not run, so the 15 ps margin against sign-off's extraction of the new wire is not yet checked.

@@ -428,3 +428,53 @@ Area is the standard-cell area with the memories, from the placer.
      - 0
      - 36,475
      - eco_trial2.rst
+   * - run41
+     - head RTL laid out from synthesis (1.3), repair to a 35 ps setup margin with 25 ps more on the control classes' registers; later written over in part by a rerun at four threads
+     - final
+     - +38.5
+     - 0
+     - +10.1
+     - none
+     - 0
+     - not kept
+     - paths by class: control classes at least +76 ps; pins moved under the region placer, so the footprint check failed
+   * - run42
+     - run41 with every signal pin placed where release 1.2 had it
+     - final
+     - +43.2
+     - 0
+     - +10.0
+     - none
+     - 0
+     - not kept
+     - footprint passes; sign-off slack alone +36.8 ps at SS (a scan input), instance power 0.8 mW above signoff14's
+   * - run43
+     - run42 with the clock tree held to a 60 ps transition limit (slew floors, memory buffer floors, early leaves delayed by a buffer)
+     - final
+     - +40.8
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 36,807
+     - paths3.rst, setup_trace2.rst, clock_slew2.rst, eco_trial3.rst; sign-off slack and power alone: +45.6 ps, 126.3 mW
+   * - run44
+     - clean clone of 28499e0, release 1.3: final DEF equal to run43's
+     - final
+     - +40.8
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 36,807
+     - signoff15, signoff16 (release 1.3)
+   * - eco_trial3
+     - the trial change applied to run43 by the metal-only stage (not released)
+     - final (metal-only ECO)
+     - +36.1
+     - 0
+     - +27.6 at the trial's end (block not read)
+     - none
+     - 0
+     - 36,807 (no cell added)
+     - eco_trial3.rst
