@@ -60,7 +60,7 @@ with open(os.path.join(folder, "MANIFEST"), "w") as manifest:
     manifest.write(f"commit {commit}\n")
     manifest.write(f"flow run {run}, final stage {stamp:%Y-%m-%d %H:%M:%S} UTC\n")
     if against:
-        base_commit = open(against).readline().split()[1]
+        base_commit = next(line.split()[1] for line in open(against) if line.startswith("commit "))
         manifest.write(f"last column: the view against that of {against} (commit {base_commit})\n")
     manifest.write(f"\n{'file':24} {'bytes':>12} sha256" + ("  against the earlier release" if against else "") + "\n")
     manifest.write("\n".join(rows) + "\n")
