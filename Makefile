@@ -277,6 +277,8 @@ eco_trial:
 	$(METAL_ECO) $(ECO_START) $(TRIAL)/changes.txt $(TRIAL_BUILD)
 	cp $(ECO_START)/spares.csv $(TRIAL_BUILD)/spares.csv
 	@tail -n 1 $(TRIAL_BUILD)/reports/compare.rpt
+	@test -f $(ECO_START)/reports/clock_func.rpt -a -f $(ECO_START)/reports/clock_shift.rpt || \
+	  $(MAKE) --no-print-directory clock_report BUILD=$(ECO_START)
 	@status=0; summary=""; \
 	  for part in equiv check_spares check_gating clock_report clock_compare; do \
 	    if $(TRIAL_MAKE) $$part; then summary="$$summary PASS:$$part"; else summary="$$summary FAIL:$$part"; status=1; fi; \
