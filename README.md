@@ -9,6 +9,7 @@ The block holds 42 SRAM macros and about 118,000 cells at the planned 40 interna
 
 This is **release 1.3**, and it is **signed off**. It is an all-layer revision of release 1.2.1 with the same function, outline, pins and memory places. The RTL of 1.2.1 is laid out again from synthesis with every spare cell free, with a setup margin that a later metal-only fix can spend, and with the clock tree held to a 60 ps transition limit (plan, section Release 1.3).
 From a clean clone with an empty build folder, `make` builds flow run run44 (its final DEF equals run43's, the run that the records of 1.3 read). `make signoff SIGNOFF_FLAGS=--record` judged it as signoff15 (SIGNOFF PASS, every own check PASS), and `make release` judged the same build folder at the release commit 3baf06d as signoff16.
+A CI dry run of 2e07e28 (clean clone, empty HOME) stopped at the trial's clock comparison, which found no clock report of the start; 0297c87 makes it, and the steps left (trial, refusal cases, early sign-off) then passed in that clone. A whole CI run of the last commit was not made.
 The table comes from signoff16 and its own checks unless a row names another run (run records signoff15, signoff16, paths3, setup_trace2, clock_slew2, power3 and eco_trial3, the runs table and the sign-off record, all in runs/).
 What changed is in the release note (Purine-PSW release 1.3), and what chip integration needs in the integration notes. Sign-off figures rest on the kit's typical-only memory views and are estimates where the memories take part.
 
