@@ -16,10 +16,10 @@ REPORTS := $(BUILD)/reports
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco eco_case final check check_route check_gating check_gating_case equiv equiv_fault
 .PHONY: check_spares check_spares_case
-.PHONY: early ci measure clock_report clock_slew paths views gate_enables_case
+.PHONY: early ci measure clock_report clock_slew series_cost paths views gate_enables_case
 .PHONY: scan_flush four_state_reset unit_map abstract_check footprint power_record power_record_case
 .PHONY: signoff release full_signoff bumps clean FORCE
-.PHONY: metal_eco metal_eco_case eco_trial eco_trial_signoff clock_compare port_slack
+.PHONY: metal_eco metal_eco_case eco_trial eco_trial_signoff eco_trial_pins clock_compare port_slack
 all: final
 
 synth: $(BUILD)/synth/psw.v
@@ -246,8 +246,10 @@ equiv_fault: $(BUILD)/final/psw.def
 
 # METAL-ONLY ECO
 # A change list applied to a released build (ECO_START) with spare cells and new metal alone,
-# into a folder of its own (ECO_OUT), with the final views, the hold repair and a report. The
-# release is built first by make final, and no release target runs an ECO.
+# into a folder of its own (ECO_OUT), with the final views, the hold repair, a report and the
+# fix's sign-off configuration. That needs the fix's netlist in synth/ and the memories' views in
+# macros/ of the same folder, as make eco_trial builds them. The release is built first by make
+# final, and no release target runs an ECO.
 ECO_START ?= $(BUILD)
 METAL_ECO = LAYOUT="$(LAYOUT)" sh flow/metal_eco.sh
 metal_eco:
@@ -255,6 +257,11 @@ metal_eco:
 	@test -f $(ECO_START)/final.odb || { echo "$(ECO_START) holds no released database: run make final"; exit 1; }
 	$(METAL_ECO) $(ECO_START) $(ECO_CHANGES) $(ECO_OUT)
 	@tail -n 1 $(ECO_OUT)/reports/compare.rpt
+	@nets=$$(sed -n 's/.*(\([0-9]*\) nets rerouted).*/\1/p' $(ECO_OUT)/reports/compare.rpt | tail -n 1); \
+	  test -n "$$nets" || { echo "$(ECO_OUT)/reports/compare.rpt gives no count of rerouted nets"; exit 1; }; \
+	  sed -e 's#@OUT@#$(ECO_OUT)#' -e 's#@START@#$(ECO_START)#' -e "s#@NETS_REROUTED@#$$nets#" \
+	    signoff/psw_fix.toml.in > $(ECO_OUT)/psw_fix.toml; \
+	  echo "sign-off configuration of the fix, with a setup goal of +10 ps: $(ECO_OUT)/psw_fix.toml"
 
 # THE TRIAL CHANGE
 # The patch goes into a copy of rtl/ in the trial's folder, which is synthesized again as make
@@ -310,7 +317,8 @@ clock_compare:
 # first line gives, and write nothing. The lists run on the trial's database, which holds the
 # spares that two of them take, so make eco_trial comes first. The hold repair must stop, and
 # write no line, where spares cost more than every pin of a short path has: at a margin of
-# 35 ps the trial's own short path misses hold. The wire and cell check must also fail on a
+# 35 ps the trial's own short path misses hold. On the release, a spare in series that leaves
+# its end between 0 and 10 ps of setup must be refused after its first route. The wire and cell check must also fail on a
 # copy of the trial's DEF with a moved cell and a cut wire, against the start's DEF.
 METAL_ECO_CASES := $(sort $(wildcard tests/cases/metal_eco/*.txt))
 METAL_ECO_REFUSALS := $(TRIAL_BUILD)/metal_eco_case
@@ -338,6 +346,12 @@ metal_eco_case:
 	  elif ! grep -q 'has the setup slack for a spare' $$out/log || [ -s $$out/hold_changes.txt ]; then \
 	    tail -5 $$out/log; echo "the hold repair did not stop on the costs of tests/cases/metal_eco_hold_tight.tcl"; exit 1; \
 	  else grep -o 'no pin on the short path .*' $$out/log; echo "the hold repair stopped where no pin could take a spare, as it must"; fi
+	@out=$(METAL_ECO_REFUSALS)/series_tight; rm -rf $$out; \
+	  if $(METAL_ECO) $(ECO_START) tests/cases/metal_eco_series_tight.txt $$out > $(METAL_ECO_REFUSALS)/series_tight.log 2>&1; then \
+	    echo "the stage took the series spare of tests/cases/metal_eco_series_tight.txt"; exit 1; \
+	  elif ! grep -h '^REFUSED setup' $$out/logs/timing_1_func.log || [ -e $$out/changes_applied.txt ]; then \
+	    tail -5 $(METAL_ECO_REFUSALS)/series_tight.log; echo "the stage did not refuse the series spare of tests/cases/metal_eco_series_tight.txt on setup"; exit 1; \
+	  else echo "the stage refused the series spare under its setup margin, as it must"; fi
 	python3 tests/cases/metal_eco_plant.py $(TRIAL_BUILD)/final/psw.def $(TRIAL_BUILD)/changes_applied.txt \
 	  $(METAL_ECO_REFUSALS)/planted.def
 	@if python3 flow/metal_eco_compare.py $(ECO_START)/final/psw.def $(METAL_ECO_REFUSALS)/planted.def \
@@ -356,7 +370,7 @@ eco_trial_signoff:
 	@mkdir -p $(TRIAL_BUILD)/logs
 	@start=$$(date +%s); status=0; \
 	  signoff run $(TRIAL)/psw_eco_trial.toml -j $(SIGNOFF_JOBS) -D out=$(TRIAL_BUILD) -D start=$(ECO_START) \
-	    $(TRIAL_SIGNOFF_FLAGS) --out build/signoff/eco_trial \
+	    $(TRIAL_SIGNOFF_FLAGS) --out $(TRIAL_SIGNOFF_OUT) \
 	    > $(TRIAL_BUILD)/logs/signoff.log 2>&1 || status=$$?; \
 	  verdict=$$(tail -n 1 $(TRIAL_BUILD)/logs/signoff.log); \
 	  echo "eco_trial_signoff $$(( $$(date +%s) - start )) s, exit $$status, $$verdict"; \
@@ -364,6 +378,31 @@ eco_trial_signoff:
 	    "0 SIGNOFF PASS"*) ;; \
 	    *) tail -n 40 $(TRIAL_BUILD)/logs/signoff.log; exit 1 ;; \
 	  esac
+
+# Setup at SS and hold at FF at every connected input of the trial's list, timed one corner at a
+# time on the flow's parasitics and on those that the trial's whole sign-off extracted, beside
+# each pin's wire. A figure that sign-off reads more than 5 ps worse fails, and so must a copy with
+# one hold figure lowered by 6 ps.
+TRIAL_SIGNOFF_OUT := build/signoff/eco_trial
+eco_trial_pins:
+	@test -f $(TRIAL_SIGNOFF_OUT)/parasitics/SS.spef -a -f $(TRIAL_SIGNOFF_OUT)/parasitics/FF.spef || \
+	  { echo "$(TRIAL_SIGNOFF_OUT) holds no parasitics of sign-off: run make eco_trial_signoff"; exit 1; }
+	@mkdir -p $(TRIAL_BUILD)/pins
+	@status=0; for mode in func shift; do for source in flow signoff; do for corner in slow fast; do \
+	  tag=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+	  spef=$$( [ $$source = flow ] && echo $(TRIAL_BUILD)/final/psw.spef || echo $(TRIAL_SIGNOFF_OUT)/parasitics/$$tag.spef ); \
+	  MODE=$$mode CORNER=$$corner DATABASE=$(TRIAL_BUILD)/final.odb SPEF=$$spef CHANGES=$(TRIAL_BUILD)/changes_applied.txt \
+	    REPORT=$(TRIAL_BUILD)/pins/$${source}_$${mode}_$$corner.txt $(LAYOUT) flow/eco_pins.tcl \
+	    > $(TRIAL_BUILD)/pins/$${source}_$${mode}_$$corner.log 2>&1 || { tail -5 $(TRIAL_BUILD)/pins/$${source}_$${mode}_$$corner.log; status=1; }; \
+	done; done; done; exit $$status
+	python3 flow/eco_pins.py $(TRIAL_BUILD)/pins $(TRIAL_BUILD)/final/psw.def | tee $(TRIAL_BUILD)/reports/pins.rpt
+	@rm -rf $(TRIAL_BUILD)/pins_fault; cp -r $(TRIAL_BUILD)/pins $(TRIAL_BUILD)/pins_fault
+	@awk '!/^#/ && !done { $$4 = sprintf("%.1f", $$4 - 6); done = 1 } 1' $(TRIAL_BUILD)/pins/signoff_func_fast.txt > $(TRIAL_BUILD)/pins_fault/signoff_func_fast.txt
+	@if python3 flow/eco_pins.py $(TRIAL_BUILD)/pins_fault $(TRIAL_BUILD)/final/psw.def > $(TRIAL_BUILD)/pins_fault.log 2>&1; then \
+	  echo "the pin comparison passed a hold figure lowered by 6 ps"; exit 1; \
+	elif ! grep -q 'MISS hold' $(TRIAL_BUILD)/pins_fault.log; then \
+	  tail -5 $(TRIAL_BUILD)/pins_fault.log; echo "the pin comparison did not judge the lowered hold figure"; exit 1; \
+	else echo "the pin comparison failed a hold figure lowered by 6 ps, as it must"; fi
 
 # SIGN-OFF IN CI
 # A verdict of PARTIAL or OPEN passes, FAIL or ERROR fails.
@@ -385,8 +424,8 @@ early: $(BUILD)/place.def
 	$(call signoff_run,ci-early,--early $(BUILD)/place.def)
 
 # The function checks, the layout from synthesis through detailed routing with its checks, the
-# final layout's own checks, equivalence of the final netlist with the RTL, and the metal-only
-# trial with the stage's refusal cases.
+# final layout's own checks, equivalence of the final netlist with the RTL, the series costs and
+# path classes, and the metal-only trial with the stage's refusal cases.
 ci:
 	$(call signoff_run,ci-function,--only $(CI_CHECKS))
 	$(MAKE) gate_enables_case
@@ -397,6 +436,8 @@ ci:
 	$(MAKE) check_spares
 	$(MAKE) check_spares_case
 	$(MAKE) equiv
+	$(MAKE) series_cost
+	$(MAKE) paths
 	$(MAKE) eco_trial
 	$(MAKE) metal_eco_case
 	$(MAKE) early
@@ -465,10 +506,13 @@ clock_slew: $(BUILD)/final/psw.def
 
 # The ten worst setup endpoints at SS and hold endpoints at FF in each mode, with the class of
 # each path and the worst path of every other class, in reports/paths_MODE.rpt, and the setup
-# margin of the control classes at SS. Both modes run whatever the first gives. It must also fail
-# when a path fits no class, as with the emptied patterns of tests/cases, and on the margin of
-# 1000 ps of tests/cases in every control class.
-PATHS = DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final/psw.spef $(LAYOUT) flow/path_classes.tcl
+# margin of the control classes at SS. Control ends under the series bar must be among those
+# named for run44 in $(SERIES_NAMED), a copy of the list that this target wrote on run44. Both
+# modes run whatever the first gives. It must also fail when a path fits no class, as with the
+# emptied patterns of tests/cases, on the margin of 1000 ps of tests/cases in every control
+# class, and on the end that tests/cases leaves out of the reference.
+PATHS = DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final/psw.spef SERIES_NAMED=$(SERIES_NAMED) $(LAYOUT) flow/path_classes.tcl
+SERIES_NAMED := runs/series_ends_run44.txt
 CONTROL_CLASSES := engine loop|maps and commit|crossing|gate enable
 paths: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -492,7 +536,36 @@ paths: $(BUILD)/final/psw.def
 	  elif [ "$$(grep -c -E '^FAIL ($(CONTROL_CLASSES)) setup at scene slow in mode func: .* margin \+1000\.0 ps$$' $(LOGS)/paths_margin.log)" -ne 4 ]; then \
 	    tail -20 $(LOGS)/paths_margin.log; echo "paths did not judge every control class against the margin of tests/cases"; exit 1; \
 	  else grep '^FAIL ' $(LOGS)/paths_margin.log; echo "paths failed every control class on the margin of tests/cases, as it must"; fi; \
+	  dropped=$$(grep -v '^#' $(SERIES_NAMED) | head -n 1 | awk '{print $$NF}'); \
+	  if MODE=func REPORT=$(LOGS)/paths_series.rpt CASE=tests/cases/series_ends_unnamed.tcl \
+	      $(PATHS) > $(LOGS)/paths_series.log 2>&1; then \
+	    echo "paths passed the control end left out of the reference by tests/cases"; exit 1; \
+	  elif [ -z "$$dropped" ] || [ "$$(grep -c '^FAIL ' $(LOGS)/paths_series.log)" -ne 1 ] || \
+	      ! grep -F "FAIL control end $$dropped at " $(LOGS)/paths_series.log; then \
+	    tail -20 $(LOGS)/paths_series.log; echo "paths did not judge the control end left out of the reference by tests/cases"; exit 1; \
+	  else echo "paths failed the control end left out of the reference, as it must"; fi; \
 	  exit $$status
+
+# The cost in series at SS of every spare kind in the flow's extraction, from the library at the
+# control units' reach (9.5 um, path OAM's in check_spares on run44), and its bar with the
+# stage's setup margin and the gap that the trial's whole sign-off read on new wires (1.3 ps of
+# hold, in make eco_trial_pins on the trial from run44; setup read better there). The table
+# must equal flow/series_cost.txt, which this target wrote on run44 and which the stage and the
+# path check read, and must differ from a copy with one cost changed.
+SERIES_REACH := 9.5
+SERIES_MARGIN := 10
+SERIES_GAP := 1.3
+series_cost: $(BUILD)/final/psw.def
+	@mkdir -p $(LOGS) $(REPORTS) $(BUILD)/series
+	$(call run_stage,series_wire,python3 flow/series_wire.py $(BUILD)/final/psw.def $(BUILD)/final/psw.spef --out $(BUILD)/series/wire.txt)
+	$(call run_stage,series_cost,WORK=$(BUILD)/series REACH=$(SERIES_REACH) SETUP_MARGIN=$(SERIES_MARGIN) SIGNOFF_GAP=$(SERIES_GAP) \
+	  WIRE=$(BUILD)/series/wire.txt REPORT=$(REPORTS)/series_cost.rpt TABLE=$(REPORTS)/series_cost.txt $(LAYOUT) flow/series_cost.tcl)
+	@if diff flow/series_cost.txt $(REPORTS)/series_cost.txt; then echo "PASS series costs equal flow/series_cost.txt"; \
+	  else echo "FAIL series costs differ from flow/series_cost.txt"; exit 1; fi
+	@sed 's/^\(XOR2x2_ASAP7_75t_L *term *\)[0-9.]*/\1 1.0/' flow/series_cost.txt > $(BUILD)/series/changed.txt
+	@if diff -q $(BUILD)/series/changed.txt $(REPORTS)/series_cost.txt > /dev/null; then \
+	  echo "the series cost check passed a table with the XOR2 cost changed"; exit 1; \
+	else echo "the series cost check failed a table with the XOR2 cost changed, as it must"; fi
 
 # The worst port slack of each group of the port budgets in each mode, setup at SS and hold at FF,
 # in reports/ports_MODE.rpt. It must also fail on the group that names no port of tests/cases.
@@ -709,7 +782,7 @@ signoff:
 	@$(MAKE) --no-print-directory final
 	@status=0; summary=""; \
 	  for part in full_signoff measure clock_report check_gating check_gating_case check_spares check_spares_case equiv equiv_fault \
-	      scan_flush four_state_reset views abstract_check footprint paths port_slack clock_slew unit_map power_record power_record_case eco_trial metal_eco_case; do \
+	      scan_flush four_state_reset views abstract_check footprint series_cost paths port_slack clock_slew unit_map power_record power_record_case eco_trial metal_eco_case; do \
 	    if $(MAKE) --no-print-directory $$part; then summary="$$summary PASS:$$part"; else summary="$$summary FAIL:$$part"; status=1; fi; \
 	  done; \
 	  echo "== signoff summary"; for line in $$summary; do echo "$$line" | tr ':' ' '; done; \

@@ -17,6 +17,10 @@ proc emit {text} {
 set hold_margin 15
 if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} { set hold_margin $::env(HOLD_MARGIN) }
 
+# A change must leave every touched path this much setup slack, and a hold spare goes only
+# where setup exceeds its cost by as much.
+set setup_margin 10
+
 # PINS OF THE CHANGE LIST
 set pins {}
 foreach file $::env(CHANGES) {
@@ -105,10 +109,19 @@ if {[info exists ::env(MEND)] && [file exists $::env(MEND)]} {
 # keep their setup. A pin takes the spare only where the setup slack through it exceeds the
 # spare's cost and the setup margin, and the end itself comes last, on the same terms. The lines
 # go into the change list, and the next round applies them on the start database.
-# Costs at SS: a spare BUFx4 in series took 51 ps at 6.4 um from its load, and a delay cell
-# about 90 ps.
-set spare_cost {buf 51 delay 90}
-set setup_margin 10
+# Each kind's cost is its series cost at SS in flow/series_cost.txt, of the costlier flavour.
+set spare_cost {buf 0 delay 0}
+set channel [open flow/series_cost.txt]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(BUFx4|HB4xp67)_ASAP7_75t_\w+\s+\w+\s+([\d.]+)} $line -> cell cost]} {
+    set kind [expr {$cell eq "BUFx4" ? "buf" : "delay"}]
+    if {$cost > [dict get $spare_cost $kind]} { dict set spare_cost $kind $cost }
+  }
+}
+close $channel
+dict for {kind cost} $spare_cost {
+  if {$cost == 0} { error "metal ECO: flow/series_cost.txt gives no cost for the spare $kind" }
+}
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} { source $::env(CASE) }
 set connected {}
 foreach file $::env(CHANGES) {
@@ -213,7 +226,9 @@ if {[info exists ::env(MEND)] && $::env(MEND) ne "" && [dict size $misses] > 0} 
   }
   close $channel
 }
-close $report
-if {[info exists ::env(MEND)] && $::env(MEND) ne "" && $worst_setup ne "" && $worst_setup < 0} {
-  error "metal ECO: a touched path misses setup by [format %.1f [expr {-$worst_setup}]] ps in mode $mode"
+if {[info exists ::env(MEND)] && $::env(MEND) ne "" && $worst_setup ne "" && $worst_setup < $setup_margin} {
+  emit "REFUSED setup: a touched path keeps [format %.1f $worst_setup] ps in mode $mode, under the margin of $setup_margin ps"
+  close $report
+  error "metal ECO refused the change: a touched path keeps [format %.1f $worst_setup] ps of setup in mode $mode"
 }
+close $report

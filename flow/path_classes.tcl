@@ -35,6 +35,28 @@ set unit_classes {
 # Path OAM keeps the block-wide margin, because its fixes enter at a side input or a spare flop.
 set control_classes {{engine loop} {maps and commit} crossing {gate enable}}
 set control_margin 55.0
+
+# SERIES BAR
+# The costliest logic kind in series, with the stage's margin and sign-off's gap, from
+# flow/series_cost.txt. A control end under its bar needs a cheaper kind, a side input or a spare
+# flop, so each such end must be among those named for run44.
+set series_bar 0
+set series_kind ""
+set channel [open flow/series_cost.txt]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\S+)\s+term\s+[\d.]+\s+([\d.]+)} $line -> cell bar] && $bar > $series_bar} {
+    set series_bar $bar
+    set series_kind $cell
+  }
+}
+close $channel
+if {$series_kind eq ""} { error "flow/series_cost.txt gives no logic kind" }
+set series_named {}
+set channel [open $::env(SERIES_NAMED)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*-?[\d.]+\s+.*\s(\S+)$} $line -> end]} { lappend series_named $end }
+}
+close $channel
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} { source $::env(CASE) }
 
 set classes [concat {{memory read} {into a memory} {gate enable}} [dict values $unit_classes] {ports crossing scan}]
@@ -88,6 +110,21 @@ proc path_class {path} {
   foreach {pattern class} $unit_classes {
     if {$end_kind eq "cell" && [string match $pattern $end_name]} { return $class }
   }
+  return ""
+}
+
+# Control class of a capture end alone, whatever path reaches it.
+proc end_class {pin} {
+  global crossing_cells crossing_ports scan_ports scan_pins
+  lassign [site $pin] kind name master pin_name
+  if {$kind eq "port"} {
+    return [expr {[matches $name $crossing_ports] && ![matches $name $scan_ports] ? "crossing" : ""}]
+  }
+  if {[string match ICG* $master] && $pin_name eq "ENA"} { return "gate enable" }
+  if {$pin_name in $scan_pins} { return "" }
+  if {[matches $name $crossing_cells]} { return crossing }
+  if {[string match u_maps.* $name]} { return "maps and commit" }
+  if {[string match u_engine.* $name]} { return "engine loop" }
   return ""
 }
 
@@ -257,6 +294,45 @@ foreach {check delay scene} {setup max slow hold min fast} {
   }
 
   if {$check ne "setup"} continue
+  emit "\nControl ends under the series bar of [format %.1f $series_bar] ps ($series_kind) at scene $scene\n"
+  set series_counts [dict create]
+  foreach class $control_classes { dict set series_counts $class {0 0} }
+  set under {}
+  foreach path $paths {
+    set class [end_class [get_property $path endpoint]]
+    if {$class eq ""} continue
+    lassign [dict get $series_counts $class] total below
+    incr total
+    if {[get_property $path slack] < $series_bar} {
+      incr below
+      lappend under [format "%8.1f  %-16s %s" [get_property $path slack] $class [get_full_name [get_property $path endpoint]]]
+    }
+    dict set series_counts $class [list $total $below]
+  }
+  dict for {class figures} $series_counts {
+    emit [format "  %-16s %6d ends, %4d under the bar" $class {*}$figures]
+  }
+  set listing [open [file join [file dirname $::env(REPORT)] series_ends_$mode.txt] w]
+  puts $listing "# Control ends under the series bar of [format %.1f $series_bar] ps ($series_kind) at scene $scene in mode $mode,"
+  puts $listing "# written by flow/path_classes.tcl (make paths) from [file tail $::env(DATABASE)] and [file tail $::env(SPEF)]"
+  foreach line $under {
+    puts $listing $line
+    emit $line
+  }
+  close $listing
+  set unnamed 0
+  foreach line $under {
+    set end [lindex $line end]
+    if {$end ni $series_named} {
+      fail "control end $end at [format %+.1f [lindex $line 0]] ps is under the series bar and not named for run44"
+      incr unnamed
+    }
+  }
+  if {$unnamed == 0} {
+    emit "PASS [llength $under] control ends under the series bar of [format %.1f $series_bar] ps in mode $mode,\
+      all among the [llength $series_named] named for run44"
+  }
+
   emit "\nSetup margin of the control classes at scene $scene\n"
   foreach class $control_classes {
     set worst [expr {[dict exists $searched $class] ? [dict get $searched $class] : ""}]
