@@ -247,3 +247,38 @@ The plan's section Release 1.3 was read against the run records of 1.2 and 1.2.1
      - high
      - Memory clock buffers get a size floor (a buffer per pin, or a larger shared one), and nets feeding clock gates and leaf buffers get floors too. Early leaves and memories are delayed by a buffer ahead of their driver, not by sizing it down. The clock stage prints the slew from its estimate before routing.
      - our clock slew check at each tree pin at SS, TT and FF in both modes in ``make signoff`` (run43: worst 49.7 ps at SS, run record clock_slew2; signoff15 and signoff16), and its failure on the memory clock buffer that tests/cases/clock_slew_fault.tcl swaps for a BUFx2
+
+Reading of release 1.3 after its sign-off
+-----------------------------------------
+
+The trial of 1.3 (run record eco_trial3) was read against the control classes' margin, the metal-only stage and the trial's configuration, with the cases below worked through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R26
+     - An LVT XOR2 in series cost 66.7 ps on ``event_data[7]`` and an SLVT XOR2 51.0 ps on ``reply_table[1]``, so a control end at the classes' +55 ps would end near -12 ps.
+     - high
+     - The series cost of every spare kind is derived from the library at the islands' reach in the flow's extraction and checked against the measured terms. Each kind gets a series bar (cost, the stage's 10 ps margin and the trial's sign-off gap), and the control ends under the costliest logic kind's bar are named in the note Metal-only ECOs. The released ends are all at +72.9 ps or more, so the layout of 1.3 stays.
+     - ``make series_cost`` on run44 (XOR2 LVT 75.4 ps, bar 86.7 ps, run record series_cost1) and the count that ``make paths`` prints on run44 (2 of 20,239 control ends under the bar, both recovery checks of the core reset synchronizer)
+   * - R27
+     - The stage stops only on negative setup, and the trial's configuration keeps the release's +30 ps goal. An LVT XOR2 in series at the maps' worst end (+90.4 ps) would leave about +15 ps in the flow, which the stage accepts and a +30 ps goal fails.
+     - high
+     - The stage refuses a change that leaves a touched path under its 10 ps margin in the flow's extraction, and its hold repair takes each spare kind's cost from the series table. A fix's configuration keeps the locked limits with a setup goal of +10 ps and its reason, and the release's keeps +30 ps.
+     - the refusal case ``tests/cases/metal_eco_series_tight.txt`` in ``make metal_eco_case`` (a spare buffer that leaves +4.2 ps, refused), the trial's configuration, and the fix configuration that ``make metal_eco`` writes
+   * - R28
+     - The trial's new-wire hold ends read +27.6 and +17.1 ps in the flow, and sign-off fails hold only below 0 with the block's worst (+8.5 ps) elsewhere, so a gap of 5 to 17 ps on those ends would still give SIGNOFF PASS.
+     - medium
+     - The record of the trial's whole sign-off sets sign-off's setup and hold at every end and spare input of the list beside the stage's figures and each wire's length, and a gap over 5 ps in the unsafe direction is a miss to trace.
+     - ``make eco_trial_pins`` after the trial's whole sign-off (run record eco_trial4: largest unsafe gap 1.3 ps, a hold figure), which fails on a copy with one hold figure lowered by 6 ps
+   * - R29
+     - A later layout could hold a control end at +56 ps, pass the +55 ps check and take a 66.7 ps term to -10.7 ps, while a printed count changes unnoticed.
+     - medium
+     - ``make paths`` fails when a control end under the series bar is not among those named for run44 in a generated reference (``runs/series_ends_run44.txt``).
+     - the case ``tests/cases/series_ends_unnamed.tcl``, which leaves one named end out of the reference, in ``make paths`` within ``make ci``

@@ -18,12 +18,13 @@ The steps are in ``flow/metal_eco.sh``:
 
 1. Slack through every pin of the list on the start database, in both modes (``reports/timing_before_*.rpt``).
 2. ``flow/metal_eco.tcl`` checks the whole list against the start database, applies it, routes the touched nets and writes the views.
-3. ``flow/metal_eco_timing.tcl`` times the result in each mode, with setup at SS and hold at FF, and fails on negative setup through the change.
+3. ``flow/metal_eco_timing.tcl`` times the result in each mode, with setup at SS and hold at FF, and refuses the change when any path through its pins keeps less than the setup margin of 10 ps.
    Every end that a touched path reaches under the hold margin (15 ps) gets a spare on the short path's own branch, as new lines of the list (``hold_changes.txt``, see Hold repair).
    The next round applies the list and these lines to the start database again, up to three rounds.
 4. The GDS is merged as for the release.
 5. ``flow/metal_eco_compare.py`` compares the start's DEF with the new one.
 
+``make metal_eco`` then writes the fix's sign-off configuration, ``psw_fix.toml``, into the output folder (see Sign-off of a fix).
 ``reports/metal_eco.rpt`` gathers the spares taken with their distances to the pins that they serve, the touched nets with their lengths, the slack through each pin before and after, the ends of the hold repair with their slack, the comparison's verdict and the run time of each step.
 
 Change list
@@ -101,7 +102,7 @@ For each touched net the comparison also gives the metal taken off and added, in
 Segments on one line of one layer are first joined into runs, so that a segment which the router split where a branch starts counts as the same metal.
 A net that lost no pin but lost metal is marked as having kept parts moved.
 The sums by layer give the mask layers that differ. A via counts on its cut layer and on both metals.
-``make metal_eco_case``, after ``make eco_trial``, shows that the comparison fails on a copy of the trial's DEF with one cell moved by a site and one wire piece of an untouched net removed, that the stage refuses each faulty list in ``tests/cases/metal_eco`` on the trial's database, whose taken spares two of the lists name, and that the hold repair stops, with no line written, where every pin of a short path lacks the setup slack for a spare (``tests/cases/metal_eco_hold_tight.tcl``).
+``make metal_eco_case``, after ``make eco_trial``, shows that the comparison fails on a copy of the trial's DEF with one cell moved by a site and one wire piece of an untouched net removed, that the stage refuses each faulty list in ``tests/cases/metal_eco`` on the trial's database, whose taken spares two of the lists name, that the hold repair stops, with no line written, where every pin of a short path lacks the setup slack for a spare (``tests/cases/metal_eco_hold_tight.tcl``), and that the stage refuses on the release a spare buffer in series that leaves its end +4.2 ps (``tests/cases/metal_eco_series_tight.txt``).
 
 Trial change
 ------------
@@ -125,7 +126,7 @@ A fix that enters at a last gate's side input makes a short path into an end tha
 A spare in front of the end would sit on both, and in eco_trial2 one spare buffer there took 51 ps of setup from the read word into ``cfg_rdata[4]``.
 The stage therefore mends a miss on the short path's own branch.
 It walks the worst hold path into the end from its launch and takes the first pin that the list connects (a spare's input, or the pin that a new net reaches), so the spare sits between the launch and that pin and delays only the paths of the new connection.
-A pin takes the spare only where the setup slack through it exceeds the spare's cost and a setup margin of 10 ps. The costs are 51 ps for a spare BUFx4 (eco_trial2) and 90 ps for a delay cell.
+A pin takes the spare only where the setup slack through it exceeds the spare's series cost and the setup margin of 10 ps. The costs are those of the series table below, of the costlier flavour: 54.8 ps for a spare BUFx4 and 111.2 ps for a delay cell.
 The end itself is the last place tried, on the same terms, and a miss with no such place stops the stage.
 A delay cell is taken first where the setup slack there is at least 150 ps and the miss is 5 ps or more, and a buffer otherwise.
 The nearest free spare of that kind to the pin is taken.
@@ -134,13 +135,97 @@ The hold margin is 15 ps, 5 ps above the flow's repair margin.
 Sign-off's extraction reads hold on a new wire lower than the stage's own: on release 1.2.1 the stage read +11.2 ps into FAR_END's spare flop after a 21 um wire, and sign-off +8.7 ps (run record paths2), a gap of 2.5 ps.
 Both read the same constraints with their 5% derates, so the gap is that of the extraction, and we take it to grow with the length of new wire.
 Spares serve pins up to about 40 um away, so the margin keeps twice the measured gap, and an end that the stage leaves at the margin should keep the flow's 10 ps in sign-off's reading.
-This rests on one measured path, and the trial's sign-off is the test of it.
+The trial's whole sign-off tested it: at every pin of the trial, sign-off's extraction read hold at most 1.3 ps lower than the stage's (run record eco_trial4).
 ``HOLD_MARGIN`` sets another margin for a trial run.
+
+Series cost and bar
+-------------------
+
+A spare gate in series costs its own delay, the delay of two new wires to and from its island, and the extra load on the driver.
+``make series_cost`` derives the cost of each spare kind at SS in the flow's extraction (``flow/series_cost.tcl``, with ``flow/series_wire.py``).
+It fits the resistance and capacitance per micron of M2 to M4 wire to the two-pin nets of the released layout (0.169 fF and 30.5 ohm per micron on run44), and times a launch flop, a driver, the spare and a capture flop from the slow Liberty, with each wire 9.5 um long, the worst reach of the control units' islands.
+Every input of the spare is tried, its other inputs switching, with the two weak drivers of the measured terms (OR4x1 and AO221x1), and the worst is kept.
+The same model, set to the geometry of five terms that the stage routed on run44, reads 1.7 ps high to 7.5 ps low, the XOR2 terms being the ones read low. The largest shortfall (7.5 ps) is added to every kind.
+
+The bar of a kind is its cost, the stage's setup margin of 10 ps, and the largest amount by which sign-off read a new wire's end worse than the flow in the trial's whole sign-off (1.3 ps, run record eco_trial4).
+
+.. list-table:: Series cost and bar at SS, ps (run record series_cost1, ``flow/series_cost.txt``)
+   :header-rows: 1
+
+   * - kind
+     - LVT cost / bar
+     - SLVT cost / bar
+   * - XOR2x2
+     - 75.4 / 86.7
+     - 67.4 / 78.7
+   * - OAI22x1
+     - 69.9 / 81.2
+     - 65.3 / 76.6
+   * - AOI22x1
+     - 69.8 / 81.1
+     - 64.8 / 76.1
+   * - NAND2x2
+     - 57.9 / 69.2
+     - 55.0 / 66.3
+   * - NOR2x2
+     - 56.6 / 67.9
+     - 53.0 / 64.3
+   * - BUFx4
+     - 54.8 / 66.1
+     - 48.7 / 60.0
+   * - INVx2
+     - 44.3 / 55.6
+     - 41.2 / 52.5
+   * - HB4xp67 (hold only)
+     - 111.2 / 122.5
+     - 92.3 / 103.6
+
+The table is a generated file, and ``make series_cost`` fails when the layout gives another.
+The stage's hold repair reads it, and ``make paths`` counts the control ends against the bar of the costliest logic kind, the LVT XOR2 (86.7 ps).
+The delay cell is left out of that bar, because it is never a logic term and the hold repair checks its cost at each pin.
+
+On run44 two of the 20,239 control ends are under the bar, both in the crossing class:
+
+.. list-table:: Control ends at SS in the flow's extraction on run44, functional mode
+   :header-rows: 1
+
+   * - class
+     - ends
+     - under 86.7 ps
+     - worst end
+   * - engine loop
+     - 8,292
+     - 0
+     - +92.5 ps, ``reply_table[1]``
+   * - maps and commit
+     - 9,551
+     - 0
+     - +90.4 ps, ``read_word[16]``
+   * - configuration and crossing
+     - 532
+     - 2
+     - +72.9 ps, ``u_reset.u_core.stage2_n`` (RESETN), and +73.3 ps, ``stage1_n`` (RESETN)
+   * - gate enable
+     - 1,864
+     - 0
+     - +92.7 ps, an ingress parity gate
+
+The two ends are the recovery checks of the core reset synchronizer, on the path from ``rst_core_n`` through eight small repair cells, and take no logic term.
+A fix at an end under the bar takes a cheaper kind (an INVx2 at 55.6 ps, a BUFx4 at 66.1 ps), enters at a last gate's side input so that the term is off the long path, or goes through a spare flop with an extra cycle in the RTL patch, as for path OAM's second stage.
+``make paths`` fails when an end under the bar is not among the two named for run44 (``runs/series_ends_run44.txt``, the list that it wrote on run44).
 
 Sign-off of a fix
 -----------------
 
-``tests/cases/eco_trial/psw_eco_trial.toml`` includes the release's limits and bumps and repeats its modes, macros, scan and crossing entries.
-Its files are the patched netlist and the stage's views, its design file is the patched copy's, written into the trial's folder by ``make eco_trial``, and its ``[frozen]`` table keeps the base layers, pins, outline and ports of the start and the mask layers above those that the change needs (V4 to M9 for the trial).
-Its goals allow no cell added, removed, moved or resized and no more nets routed again than the list and its hold repair touch, and they keep the release's setup and power goals.
-The fix of release 1.2.1 follows the same pattern: its change list and map are in ``eco/release_1.2.1``, and its configuration is the head's ``signoff/psw.toml`` (plan, section Release 1.2.1).
+A fix keeps 10 ps of setup at sign-off, the stage's own margin, in place of the release's +30 ps.
+The release's margin covers what an all-layer layout can't yet see: the gap between the flow's and sign-off's extraction, the memories' typical-only views and the netlist's reach.
+A metal-only fix spends the margin that the control classes kept for it, and touches no memory path, which holds +132 ps or more in release 1.3.
+
+``make metal_eco`` writes the fix's configuration into its folder as ``psw_fix.toml``, from ``signoff/psw_fix.toml.in``, with the count of nets that the stage's comparison found rerouted.
+It includes the release's limits and bumps and repeats its modes, macros, scan and crossing entries.
+Its files are the fix's netlist and the stage's views, so the folder must also hold the fix's synthesized netlist and the memories' views, as ``make eco_trial`` builds them.
+Its ``[frozen]`` table keeps the base layers, pins, outline and ports of the start and the mask layers from V4 up.
+Its goals allow no cell added, removed, moved or resized and no more nets routed again than the list and its hold repair touch, keep the release's power goal, and set the setup goal to +10 ps.
+The trial's configuration, ``tests/cases/eco_trial/psw_eco_trial.toml``, is the same with the trial's folders and seven nets.
+The release's own configuration, ``signoff/psw.toml``, keeps +30 ps.
+The fix of release 1.2.1 predates this and was signed off by the head's ``signoff/psw.toml`` (plan, section Release 1.2.1).

@@ -1457,6 +1457,21 @@ The configuration of 1.3 has the locked limits and bumps, and goals of setup sla
 One whole ``signoff run`` with ``--record`` must end SIGNOFF PASS, and then the same with ``--release`` on the same build. Its fault checks copy the project and its build, and the build folder needs room for them.
 Our own checks run as for 1.2, with the clock slew check and the control classes' margin added.
 
+After the sign-off of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial of 1.3 measured what a spare gate in series costs: an LVT XOR2 took 66.7 ps at ``event_data[7]`` and an SLVT XOR2 51.0 ps at ``reply_table[1]``, both at SS in the flow's extraction, more than the 30 to 50 ps that the control classes' +55 ps was set for.
+The layout of 1.3 stays, because every control class holds +72.9 ps or more. The rule for where a term in series fits changes, and so do the stage's and a fix's setup margins (note Metal-only ECOs).
+
+* The series cost of each spare kind is derived from the library at the control units' reach of 9.5 um in the flow's extraction, and checked against five terms that the stage routed on run44. The model reads the XOR2 terms up to 7.5 ps low, so that much is added to every kind. The costliest logic kind is the LVT XOR2 at 75.4 ps, the costliest spare the LVT delay cell at 111.2 ps.
+* The series bar of a kind is its cost, the stage's setup margin of 10 ps and the largest amount by which sign-off read a new wire's end worse than the flow in the trial's whole sign-off (1.3 ps). The LVT XOR2's bar is 86.7 ps.
+* On run44, 2 of the 20,239 control ends are under that bar, the recovery checks of the core reset synchronizer, which take no logic term. ``make paths`` keeps its +55 ps check, against which 1.3 was signed off, and also fails when an end under the bar is not one of those two.
+* The stage refuses a change that leaves a touched path under 10 ps of setup in the flow's extraction, and its hold repair takes the measured costs.
+* A fix keeps a setup goal of +10 ps at sign-off instead of the release's +30 ps, with every locked limit. The +30 ps is an all-layer release's margin for the extraction gap, the memories' typical-only views and the netlist's reach. A fix spends the control classes' margin and touches no memory path, which holds +132 ps or more in 1.3.
+* The trial's configuration runs once whole on the database of run44, and its record sets sign-off's setup and hold at every pin of the list beside the stage's figures. A gap over 5 ps in the unsafe direction is a miss to trace and to mend in the stage.
+
+Still open in the layout of 1.3, for a later all-layer revision: the leaf balance's delay step (9.9 to 26.9 ps) against its 18 ps window, every memory clock buffer at BUFx24 with memories still up to 21 ps late, the core reset's recovery path through eight small repair cells, and sign-off's hold of +8.5 ps at a memory write address under the flow's 10 ps margin.
+
 Test
 ----
 
