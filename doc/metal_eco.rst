@@ -111,7 +111,8 @@ The trial in ``tests/cases/eco_trial`` shows the stage before a fix needs it. It
 It is not released.
 It holds the RTL patch, the change list, the map of its new register to a spare flop and the sign-off configuration.
 ``make eco_trial ECO_START=RELEASE`` applies the patch to a copy of the head RTL in ``TRIAL_BUILD`` (``build/eco_trial``), synthesizes it, runs the stage, and then runs the trial's own checks there: equivalence of the trial's netlist with the patched RTL (the spares that ``changes_applied.txt`` takes stay in the proof, and ``map.txt`` names the new register's spare flop), the spare check with those spares counted as used, the gating check, the clock report, and the clock report against the start's (``make clock_compare``, within 0.5 ps, which must also fail on the arrival that ``tests/cases/clock_moved.sh`` moves by 2 ps).
-``make eco_trial_signoff`` runs its whole sign-off once.
+``make eco_trial_signoff`` runs its whole sign-off once, and ``make eco_trial_pins`` then times every connected input of the list on the flow's parasitics and on those that sign-off extracted, one corner per session, and fails on a figure that sign-off reads more than 5 ps worse.
+On the trial from run44 the whole run, with ``--record`` since the configuration had no record yet, ended SIGNOFF PASS, and sign-off read hold at most 1.3 ps worse and setup 1.1 to 9.7 ps better than the flow at every pin (run record eco_trial4).
 
 The patch puts one term into the engine loop.
 The defect change flag of the picked OAM event (``event_data[7]``, +102.8 ps of setup at SS) is inverted in the cycle after port 3's ready pulse, from a register of ``!oam_ev_ready[3]`` (``ready_idle``).
