@@ -510,6 +510,7 @@ Their inputs are tied within the island and their outputs are open, and their 32
 A functional fix after the base layers are committed is made in metal alone by the ECO stage (the note Metal-only ECOs), which keeps every other net's wires, and is judged by a sign-off configuration of its own.
 The block's abstract and timing views are then written again from the fixed database, and the chip must take the new ones.
 A fix that changes metal near the clock tree can move the port budgets' reference register by about a ps, so the chip should expect the port slack of a fixed block to move by that much.
+A fix's own sign-off keeps every limit of the block with a setup goal of +10 ps inside the block, where the release holds +30 ps, because a fix spends the margin that the control paths keep for it. The chip should expect setup inside a fixed block to be that much closer to zero on the fix's own path.
 
 Release 1.2.1 is such a fix on the base layers of release 1.2 (run40 on run39). Its views replace those of 1.2, and their manifest names each view that differs. The outline, pins, LEF pin shapes and ports are the same, the timing figures of this note hold for it within 0.1 ps, every port group's slack moved by 0.08 ps or less (run record eco_fix1), and the worst hold inside the block is +8.7 ps at FF, on the fix's own path. ``ahb_irq`` also rises for FAR_END once software sets IRQ_MASK bit 4.
 
