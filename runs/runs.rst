@@ -478,3 +478,23 @@ Area is the standard-cell area with the memories, from the placer.
      - 0
      - 36,807 (no cell added)
      - eco_trial3.rst
+   * - eco_trial4
+     - the trial change applied to run44 by the metal-only stage, signed off whole in its own configuration (not released)
+     - final (metal-only ECO)
+     - +36.1
+     - 0
+     - +27.6 at the trial's end (block not read)
+     - none
+     - 0
+     - 36,807 (no cell added)
+     - eco_trial4.rst; pins against sign-off's parasitics, largest unsafe gap 1.3 ps
+   * - run45
+     - clean clone of 6984565 with an empty HOME, .ci/run (CI, 2,946 s beside the trial's sign-off): final DEF equal to run44's
+     - final
+     - +40.8
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 36,807
+     - series_cost1.rst (series costs, control ends under the bar); signoff17 (make signoff at 30a506b, SIGNOFF PASS, every own check PASS)
