@@ -11,7 +11,7 @@ This is **release 1.3**, and it is **signed off**. It is an all-layer revision o
 From a clean clone with an empty build folder, `make` builds flow run run44 (its final DEF equals run43's, the run that the records of 1.3 read). `make signoff SIGNOFF_FLAGS=--record` judged it as signoff15 (SIGNOFF PASS, every own check PASS), and `make release` judged the same build folder at the release commit 3baf06d as signoff16. The record of 3baf06d in runs/signoff.csv is still the release's.
 After the release, the block's readiness for a metal-only fix was reworked without touching the layout (plan, section After the sign-off of 1.3, and the note Metal-only ECOs):
 
-- A spare gate in series costs 41 to 75 ps at SS in the flow's extraction by kind, from the library at the islands' 9.5 um reach and checked against five terms routed on run44 (run record series_cost1). The series bar of the costliest logic kind, the LVT XOR2, is 86.7 ps: its cost, the stage's 10 ps margin and 1.3 ps of sign-off gap. On run44, 2 of 20,239 control ends are under it, the core reset synchronizer's recovery checks, which take no logic term. `make paths` fails on any other.
+- A spare gate in series costs 41 to 75 ps at SS in the flow's extraction by kind, from the library at the islands' 9.5 um reach and checked against five terms routed on run44 (run record series_cost1, `make series_cost` and `make paths` at 660cbe6, and again in signoff17 at 30a506b). The series bar of the costliest logic kind, the LVT XOR2, is 86.7 ps: its cost, the stage's 10 ps margin and 1.3 ps of sign-off gap. On run44, 2 of 20,239 control ends are under it, the core reset synchronizer's recovery checks, which take no logic term. `make paths` fails on any other.
 - The metal-only stage refuses a change that leaves a touched path under 10 ps of setup, and its hold repair uses the measured costs. A fix's sign-off configuration sets a setup goal of +10 ps, with every locked limit, while the release keeps +30 ps.
 - The trial's configuration ran whole on the trial's database from run44 (run record eco_trial4). Its first whole run failed only the record check, since runs/signoff.csv had no row for it; the second, with `--record`, ended SIGNOFF PASS (29 passed, 5,752 s), and its rows are committed in 30a506b. At every pin of the trial, sign-off read setup 1.1 to 9.7 ps better than the flow and hold at most 1.3 ps worse.
 - CI: `.ci/run` from a clean clone of 6984565 with an empty HOME passed in 2,946 s, beside the trial's sign-off (run45). Its final DEF equals run44's, so `make` at that commit still gives the layout of 1.3. Later commits are documents and records only.
@@ -25,7 +25,7 @@ What changed is in the release note (Purine-PSW release 1.3), and what chip inte
 | workload power, typical corner | at most 130 mW | 123.4 mW (clock 26.4 mW) | 126.3 mW (clock 29.1 mW) |
 | setup, every mode and corner, extracted, 5% OCV | slack >= 0, and at least +30 ps at SS from 1.3 | +17.3 ps (func, SS) | +45.6 ps (func, SS), +70.2 ps (shift, SS) |
 | setup of the control classes, flow's extraction, SS | at least +55 ps from 1.3 | +25.2 ps (maps and commit, run record paths2) | +72.9 ps at worst (crossing; engine loop +92.5, maps and commit +90.4, gate enable +92.7) |
-| control ends under the series bar of the costliest spare (LVT XOR2 in series, 86.7 ps), flow's extraction, SS | only the ends named for run44 (ours, from 1.3) | not measured | 2 of 20,239, the core reset synchronizer's recovery checks (make paths, run record series_cost1) |
+| control ends under the series bar of the costliest spare (LVT XOR2 in series, 86.7 ps), flow's extraction, SS | only the ends named for run44 (ours, from 1.3) | not measured | 2 of 20,239, the core reset synchronizer's recovery checks (make paths on run44 at 660cbe6, run record series_cost1; signoff17) |
 | hold, every mode and corner, gating checks included | slack >= 0 | +8.7 ps (FF) | +8.5 ps (FF, into a memory write address) |
 | routing, DRC deck, LVS, slew, capacitance | clean | 0 router violations, DRC and LVS pass, electrical pass | 0 router violations, DRC and LVS pass, electrical pass |
 | clock transition at every tree pin, SS, TT and FF, both modes | at most 60 ps from 1.3 | 77.5 ps at SS at register clock pins, other pins not read (run record clock_slew1, on run39's tree, which run40 keeps) | 49.7 / 38.9 / 38.1 ps at SS / TT / FF, none over 60 (make clock_slew) |
