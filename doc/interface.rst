@@ -221,7 +221,7 @@ Request codes, highest first:
      - NR
      - no request
 
-The block sends APS blocks and CV blocks in the egress slots of every outgoing protection path, once a multiframe and once every CV_PERIOD multiframes, in place of idle blocks (the plan, section Protection-path OAM source).
+The block sends APS blocks and CV blocks in the egress slots of every outgoing protection path, once a multiframe and once every CV_PERIOD multiframes, in place of idle blocks (the plan, section Protection-path OAM source). At MF_LENGTH 1 a slot has one visit a multiframe, and its APS and CV blocks alternate where both are due.
 
 Configuration access
 --------------------
@@ -394,7 +394,7 @@ A write to a control register takes effect at the second rising edge of ``clk_co
      - 1 STROBE_MISSING
      - 0
      - W1C
-     - a multiframe started without its strobe
+     - a multiframe started without its strobe, from the first multiframe start after a core reset
    * - 0x0110
      - IRQ_STATUS
      - 2 ENGINE_FAIL
@@ -597,7 +597,7 @@ The state of a client, as read through STATE_LOW and STATE_HIGH:
      - tick and window phase last counted
 
 A restart clears acc, armed, timer and errors and keeps sd, sf and the APS word.
-A state access to a client that has no slot on a port whose every slot belongs to another client and carries no idle block ends with ERROR after one round, 25 core cycles after it reaches the core.
+A state access to a client that has no slot on a port whose every slot belongs to another client and carries no idle block ends with ERROR after one round, 25 core cycles after it reaches the core. So does one where the only idle blocks belong to clients that have already given visits over three ticks to accesses (the plan, section Software access to client state).
 
 Protection engine
 ~~~~~~~~~~~~~~~~~

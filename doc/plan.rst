@@ -100,7 +100,7 @@ The block at the ingress pins in cycle n is slot c of stage A in the same cycle 
 * The strobe is registered at the pins and seen one cycle later, when the counter should read slot 1. If it reads another slot, the calendar realigns so that the strobe's cycle was slot 0, and the round counter restarts.
 * A strobe on slot 0 of a round other than the first of a multiframe restarts the round counter and keeps the parity.
 * Either realignment sets IRQ_STATUS bit 0, except for the first strobe after a core reset. A realigned round takes the parity opposite to the one at the strobe's cycle.
-* The multiframe counter runs for MF_LENGTH rounds (8 at reset) and marks each multiframe start (``mf_start``, stage A of slot 0 in round 0) whether or not a strobe comes. A multiframe start without its strobe sets IRQ_STATUS bit 1, and the commit still happens on time.
+* The multiframe counter runs for MF_LENGTH rounds (8 at reset) and marks each multiframe start (``mf_start``, stage A of slot 0 in round 0) whether or not a strobe comes. A multiframe start without its strobe sets IRQ_STATUS bit 1, and the commit still happens on time. This holds from the first start after a core reset, before any strobe has come, so a core reset usually sets bit 1.
 * The round counter wraps when it reaches MF_LENGTH - 1 or more, so a shorter length written in mid-multiframe ends the running multiframe at the end of the current round.
 * A realigning strobe makes no ``mf_start`` for the multiframe that it starts, so a pending commit waits for the next one.
 
@@ -228,8 +228,10 @@ There the egress sends CV and APS blocks in place of idle blocks, whether a memb
 
 * Every slot has an APS due flag and a CV due flag. Each multiframe start sets the APS flag of every slot, and every CV_PERIOD-th multiframe start sets the CV flag, starting with the first after reset. A period of 0 acts as 1.
 * A multiframe start in cycle u is first seen by the slot whose block leaves in cycle u + 5.
-* When a marked slot would send the idle block and a flag is set, it sends the APS block if its APS flag is set, else the CV block, and clears that flag. A multiframe start in the cycle of a clear wins.
-* Flags are kept per slot, so every marked slot of a path sends one APS block per multiframe. To send one per group, software marks one slot of the path.
+* When a marked slot would send the idle block and a flag is set, it sends the CV block if the CV flag was already set at the slot's last OAM block, an APS block. Otherwise it sends the APS block if its APS flag is set, else the CV block. It clears the flag of the block sent.
+* The flags are read two cycles before the clear, and a multiframe start in those two cycles or in the cycle of the clear keeps its flag set.
+* Flags are kept per slot, so at MF_LENGTH 2 or more every marked slot of a path sends one APS block per multiframe. To send one per group, software marks one slot of the path.
+* At MF_LENGTH 1 a slot has one visit a multiframe, so where both flags are due its APS and CV blocks alternate. CV_PERIOD 1 then gives one CV block every two multiframes.
 * A slot that carries a valid non-idle block never sends OAM. A bridged member's own idle blocks on the path are replaced.
 * The APS word comes from a 64-entry copy in flops that the engine keeps (section Protection engine). The CV block carries the group number, because the protection path has no client number at the sender.
 
@@ -387,7 +389,10 @@ Client state
 ~~~~~~~~~~~~
 
 A round counter counts calendar rounds of 20 cycles (12.8 ns).
-A CV tick is 2^OAM_CV_TICK rounds and an SD window 2^OAM_SD_WINDOW rounds. Each row keeps the phase of both that it last saw, so a client counts every tick and window once, at its first visit after it, whatever its number of slots.
+A CV tick is 2^OAM_CV_TICK rounds and an SD window 2^OAM_SD_WINDOW rounds. Each client keeps, in flops beside the RAM, the phase of both that the last lookup of its slots saw, so a client counts every tick and window once, at its first visit after it, whatever its number of slots.
+A lookup whose visit goes to a software access keeps the tick and window boundaries that it saw as owed, up to three ticks and two windows, and the client's next visit counts them all.
+Where two or more windows have passed since the last visit, the last of them held no block of the client, so the window that this visit closes starts from zero errors.
+A restart drops what is owed. Bits 62 and 63 of the row hold the phases of the last visit.
 On each visit, in this order:
 
 * A data block adds its payload parity to the accumulator.
@@ -421,10 +426,10 @@ A state access waits at its port, with its fields in one register shared by all 
 
 * a visit of the client itself, where the access is applied first and the block after it,
 * a slot that has no client,
-* a slot carrying an idle block, whose own client skips that visit. An idle block changes only the tick and window phases, and the client's next visit counts those.
+* a slot carrying an idle block, whose own client skips that visit. An idle block changes only the tick and window phases, and the client's next visit counts those. A client that already owes three ticks keeps a visit that would owe a fourth, so that its count stays exact and SF is raised while software polls.
 
 A read returns the row as written by that visit. A write sets the period and, with bit 31, restarts the monitor.
-If no such visit comes within one round, the access ends with ERROR. This happens only for a client without slots on a port whose slots all belong to other clients and carry no idle block.
+If no such visit comes within one round, the access ends with ERROR. This happens only for a client without slots on a port whose slots all belong to other clients and carry no idle block, or whose idle blocks belong to clients that owe three ticks.
 
 Clear after reset
 ~~~~~~~~~~~~~~~~~
@@ -722,6 +727,7 @@ Resets
 Each reset pin goes to two reset synchronizers, one in each domain. A domain's own reset is released two of its cycles after the other domain's copy of its pin is released.
 The core reset's copy in the fabric domain clears the fabric end of the crossing. The core end of the crossing is cleared under a fabric reset by a third synchronizer in the core domain, fed by the fabric reset itself, not by the pin.
 It stays asserted until two core edges after the fabric reset ends, so the fabric end has cleared its request toggle on a fabric edge and that value has crossed before the core end runs again. A new request changes its toggle two fabric edges after the fabric reset ends at the earliest.
+The copies that cross are asserted asynchronously, so an edge close to the assertion could see a copy at one flop of the crossing and not at the next, leaving a half-cleared handshake that starts a core access or keeps the slave waiting. The crossing and the slave therefore take each copy from one more flop of their own domain, and every load sees it at the same edge. The core end also takes no new request while its copy is asserted.
 A copy of the pin alone, as first built, could be released before the first fabric edge of a short pulse: the core end then replayed the last request and answered the next access with its stale reply. Run ``reset_fab`` found it from two of four random start states at gate level and from the same start state in RTL.
 
 .. list-table::
@@ -736,10 +742,14 @@ A copy of the pin alone, as first built, could be released before the first fabr
      - ``clk_core``
      - with ``rst_core_n`` low, asynchronously
      - at the second ``clk_core`` edge after its fabric copy is released
-   * - core reset copy
+   * - core reset copy (holds the core reset)
      - ``clk_fab``
      - with ``rst_core_n`` low, asynchronously
      - at the second ``clk_fab`` edge after ``rst_core_n`` rises
+   * - its flop for the slave and the fabric end of the handshake
+     - ``clk_fab``
+     - at the first ``clk_fab`` edge after the copy
+     - at the third ``clk_fab`` edge after ``rst_core_n`` rises
    * - fabric reset
      - ``clk_fab``
      - with ``rst_fab_n`` low, asynchronously
@@ -748,10 +758,14 @@ A copy of the pin alone, as first built, could be released before the first fabr
      - ``clk_core``
      - with ``rst_fab_n`` low, asynchronously
      - at the second ``clk_core`` edge after ``rst_fab_n`` rises
-   * - fabric reset copy (clears the core end of the handshake)
+   * - fabric reset copy
      - ``clk_core``
      - with the fabric reset, asynchronously
      - at the second ``clk_core`` edge after the fabric reset is released
+   * - its flop for the core end of the handshake
+     - ``clk_core``
+     - at the first ``clk_core`` edge after the copy
+     - at the third ``clk_core`` edge after the fabric reset is released
 
 .. list-table:: Each reset alone and together
    :header-rows: 1
@@ -762,7 +776,7 @@ A copy of the pin alone, as first built, could be released before the first fabr
      - effect
    * - ``rst_core_n``
      - 640 ps
-     - The whole core is reset, with traffic, maps, engine and OAM. A core access that waits ends with ERROR as soon as the fabric copy rises, and an access decoded meanwhile ends with ERROR without crossing. The fabric side of the handshake is cleared by the copy, so no access is replayed. The fabric registers stay readable. The OAM and engine RAMs are cleared after release (128 and 256 cycles).
+     - The whole core is reset, with traffic, maps, engine and OAM. A core access that waits ends with ERROR as soon as the flop of the fabric copy rises, and an access decoded meanwhile ends with ERROR without crossing. The fabric side of the handshake is cleared by the copy, so no access is replayed. The fabric registers stay readable. The OAM and engine RAMs are cleared after release (128 and 256 cycles).
    * - ``rst_fab_n``
      - 640 ps
      - The slave and the fabric side of the handshake are reset. Traffic, maps, engine and OAM keep running. The core side of the handshake is cleared by the copy. A core access already open runs to its end and its reply is dropped, and a new request is taken only after it.
@@ -773,7 +787,7 @@ A copy of the pin alone, as first built, could be released before the first fabr
 A pin has to be low only long enough for the asynchronous clear of both its synchronizers, because the release is stretched inside.
 The core reset then lasts at least 3.28 ns (5 core cycles), which covers the 5 cycles that the maps need to clear both copies, and each domain's copy has acted on at least one of its edges before either domain is released.
 Both clocks must run during a reset.
-Every unit uses synchronous resets from these two outputs, and only the reset synchronizers clear asynchronously.
+Every unit uses synchronous resets from these two outputs, and only the reset synchronizers clear asynchronously. Such a reset can reach a unit's flops at different edges while it is asserted, which is harmless because every flop of the unit is cleared one edge later and the reset lasts several edges. The crossing is the exception, since its two ends are cleared by different resets, and it uses the flops above.
 SRAM contents are unknown at power-up and are not cleared by reset. The OAM and engine RAMs are cleared by their own logic after every core reset, and the interchange buffers need no clear because a valid flag never names a row written before the reset.
 
 Memories

@@ -77,7 +77,7 @@ module psw_calendar
       mf_round <= round_next;
       mf_start <= slot_wrap && round_wrap && !realign_slot;
       strobe_error <= locked && (realign_slot || realign_round);
-      strobe_missing <= locked && !strobe_reg && (cal_slot == 5'd1) && (mf_round == 12'd0);
+      strobe_missing <= !strobe_reg && (cal_slot == 5'd1) && (mf_round == 12'd0);
     end
   end
 

@@ -92,6 +92,7 @@ module psw_cfg_cross (
   logic [6:0] wait_count;
   logic       finish;
   logic       timed_out;
+  logic       pick_up;
 
   assign core_clear = core_rst | fab_rst_core;
 
@@ -102,6 +103,8 @@ module psw_cfg_cross (
     .q   (req_sync)
   );
 
+  // No new access starts while the fabric reset clears the handshake.
+  assign pick_up = ~busy & (req_sync != req_seen) & ~fab_rst_core;
   assign timed_out = busy & (wait_count == TIMEOUT);
   assign finish = busy & ~cfg_req & (cfg_done | timed_out);
 
@@ -111,7 +114,7 @@ module psw_cfg_cross (
       busy <= 1'b0;
       cfg_req <= 1'b0;
       wait_count <= '0;
-    end else if (!busy && req_sync != req_seen) begin
+    end else if (pick_up) begin
       busy <= 1'b1;
       cfg_req <= 1'b1;
       wait_count <= '0;
@@ -128,7 +131,7 @@ module psw_cfg_cross (
 
   // Address and data are stable in the fabric flops while the toggle crosses.
   always_ff @(posedge clk_core) begin
-    if (!busy && req_sync != req_seen) begin
+    if (pick_up) begin
       cfg_write <= xfer_write;
       cfg_addr <= xfer_addr;
       cfg_wdata <= wdata_hold;
@@ -143,7 +146,7 @@ module psw_cfg_cross (
     if (core_clear) begin
       req_seen <= 1'b0;
       ack_toggle <= 1'b0;
-    end else if (!busy && req_sync != req_seen) begin
+    end else if (pick_up) begin
       req_seen <= req_sync;
     end else if (finish) begin
       ack_toggle <= req_seen;

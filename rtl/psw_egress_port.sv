@@ -159,8 +159,11 @@ module psw_egress_port
 
   logic [CAL_SLOTS-1:0] aps_due;
   logic [CAL_SLOTS-1:0] cv_due;
+  logic [CAL_SLOTS-1:0] cv_waited;  // CV flag set when the slot's last OAM block was APS
+  logic [CAL_SLOTS-1:0] oam_sent;
   logic [CAL_SLOTS-1:0] aps_clear;
   logic [CAL_SLOTS-1:0] cv_clear;
+  logic wait_set;
   logic [DUE_BLOCKS-1:0] due_clk;
 
   for (genvar b = 0; b < DUE_BLOCKS; b++) begin : gen_due
@@ -168,14 +171,14 @@ module psw_egress_port
 
     psw_clock_gate u_gate (
       .clk (clk),
-      .enable (core_rst || aps_set || cv_set
-               || (|aps_clear[FIRST +: DUE_SLOTS]) || (|cv_clear[FIRST +: DUE_SLOTS])),
+      .enable (core_rst || aps_set || cv_set || (|oam_sent[FIRST +: DUE_SLOTS])),
       .scan_en (scan_en),
       .gated_clk (due_clk[b])
     );
 
     logic [DUE_SLOTS-1:0] block_aps;
     logic [DUE_SLOTS-1:0] block_cv;
+    logic [DUE_SLOTS-1:0] block_waited;
 
     always_ff @(posedge due_clk[b]) begin
       for (int k = 0; k < DUE_SLOTS; k++) begin
@@ -193,11 +196,17 @@ module psw_egress_port
         end else if (cv_clear[FIRST + k]) begin
           block_cv[k] <= 1'b0;
         end
+        if (core_rst) begin
+          block_waited[k] <= 1'b0;
+        end else if (oam_sent[FIRST + k]) begin
+          block_waited[k] <= wait_set;
+        end
       end
     end
 
     assign aps_due[FIRST +: DUE_SLOTS] = block_aps;
     assign cv_due[FIRST +: DUE_SLOTS] = block_cv;
+    assign cv_waited[FIRST +: DUE_SLOTS] = block_waited;
   end
 
   // PROTECTION LOOKUP, A+7
@@ -230,6 +239,7 @@ module psw_egress_port
   logic bank_read;
   logic aps_due_read;
   logic cv_due_read;
+  logic cv_waited_read;
 
   always_comb begin
     header_read = '0;
@@ -237,6 +247,7 @@ module psw_egress_port
     bank_read = 1'b0;
     aps_due_read = 1'b0;
     cv_due_read = 1'b0;
+    cv_waited_read = 1'b0;
     for (int j = 0; j < CAL_SLOTS; j++) begin
       if (slot == 5'(j)) begin
         for (int l = 0; l < LANES; l++) begin
@@ -246,6 +257,7 @@ module psw_egress_port
         bank_read = entry_bank[read_parity][j];
         aps_due_read = aps_due[j];
         cv_due_read = cv_due[j];
+        cv_waited_read = cv_waited[j];
       end
     end
   end
@@ -255,7 +267,10 @@ module psw_egress_port
   logic valid_a9;
   logic bank_a9;
   logic oam_due_a9;
-  logic aps_due_a9;
+  logic aps_pick_a9;
+  logic cv_due_a9;
+  logic aps_set_a9;
+  logic cv_set_a9;
   logic [5:0] group_a9;
   logic [15:0] aps_a9;
   logic [4:0] slot_a9;
@@ -265,7 +280,10 @@ module psw_egress_port
     valid_a9 <= core_rst ? 1'b0 : valid_read;
     bank_a9 <= bank_read;
     oam_due_a9 <= core_rst ? 1'b0 : prot_a8 && (aps_due_read || cv_due_read);
-    aps_due_a9 <= aps_due_read;
+    aps_pick_a9 <= aps_due_read && !(cv_due_read && cv_waited_read);
+    cv_due_a9 <= cv_due_read;
+    aps_set_a9 <= aps_set;
+    cv_set_a9 <= cv_set;
     group_a9 <= group_a8;
     aps_a9 <= aps_word[group_a8];
     slot_a9 <= slot;
@@ -279,6 +297,9 @@ module psw_egress_port
   logic bank_a10;
   logic oam_due_a10;
   logic oam_aps_a10;
+  logic cv_due_a10;
+  logic aps_set_since;
+  logic cv_set_since;
   logic [15:0] oam_field_a10;
   logic [4:0] slot_a10;
 
@@ -289,8 +310,11 @@ module psw_egress_port
     valid_a10 <= core_rst ? 1'b0 : valid_a9;
     bank_a10 <= bank_a9;
     oam_due_a10 <= core_rst ? 1'b0 : oam_due_a9;
-    oam_aps_a10 <= aps_due_a9;
-    oam_field_a10 <= aps_due_a9 ? aps_a9 : 16'(group_a9);
+    oam_aps_a10 <= aps_pick_a9;
+    oam_field_a10 <= aps_pick_a9 ? aps_a9 : 16'(group_a9);
+    cv_due_a10 <= cv_due_a9;
+    aps_set_since <= aps_set_a9 || aps_set;
+    cv_set_since <= cv_set_a9 || cv_set;
     slot_a10 <= slot_a9;
   end
 
@@ -316,12 +340,16 @@ module psw_egress_port
   assign oam_block = {24'h0, OAM_OCODE, oam_field_a10, oam_aps_a10 ? OAM_APS : OAM_CV, TYPE_OAM, SYNC_CONTROL};
   assign fill_block = oam_due_a10 ? oam_block : IDLE_BLOCK;
 
+  // A multiframe start after the flags were read, up to the clear, keeps its flag.
   always_comb begin
     for (int j = 0; j < CAL_SLOTS; j++) begin
-      aps_clear[j] = oam_send && oam_aps_a10 && slot_a10 == 5'(j);
-      cv_clear[j] = oam_send && !oam_aps_a10 && slot_a10 == 5'(j);
+      oam_sent[j] = oam_send && slot_a10 == 5'(j);
+      aps_clear[j] = oam_sent[j] && oam_aps_a10 && !aps_set_since;
+      cv_clear[j] = oam_sent[j] && !oam_aps_a10 && !cv_set_since;
     end
   end
+
+  assign wait_set = oam_aps_a10 && cv_due_a10;
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin

@@ -160,6 +160,9 @@ module psw_engine
   logic [5:0]                 sw_request_group;
   logic [3:0]                 sw_request_source;
   logic [1:0]                 sw_request_value;
+  logic [5:0]                 command_group;   // last REQUEST_COMMAND, read back
+  logic [3:0]                 command_source;
+  logic [1:0]                 command_value;
   logic                       sw_request_done;
   logic [31:0]                sw_request_data;
 
@@ -1575,7 +1578,7 @@ module psw_engine
       register_read = {18'd0, row_command_group, 7'd0, row_command_busy};
     end
     if (dec_request_command) begin
-      register_read = {14'd0, sw_request_value, 4'd0, sw_request_source, 2'd0, sw_request_group};
+      register_read = {14'd0, command_value, 4'd0, command_source, 2'd0, command_group};
     end
     if (dec_fail_low) begin
       register_read = fail[31:0];
@@ -1636,6 +1639,20 @@ module psw_engine
       reply_valid <= 1'b0;
       cfg_done <= 1'b0;
       cfg_err <= 1'b0;
+    end
+  end
+
+  // A request word read takes its group and word through the same fields as a
+  // command, so the command read-back is kept apart.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      command_group <= '0;
+      command_source <= '0;
+      command_value <= '0;
+    end else if (access_post && access_write) begin
+      command_group <= access_data[5:0];
+      command_source <= access_data[11:8];
+      command_value <= access_data[17:16];
     end
   end
 
@@ -1716,6 +1733,7 @@ module psw_engine
       cv_period <= 8'd1;
       event_flags <= '0;
       row_command_busy <= 1'b0;
+      row_command_group <= '0;
     end
   end
 

@@ -94,9 +94,14 @@ module psw_engine_arbiter (
             far_key = {data[7:4], 4'd15};
             far_bad = (data[3:0] != '0);
           end
-          REQ_FS, REQ_SF, REQ_SD, REQ_MS, REQ_WTR: begin
+          REQ_FS, REQ_SF, REQ_MS, REQ_WTR: begin
             far_key = {data[7:4], 4'(4'd15 - data[3:0])};
             far_bad = (data[3:0] == '0) || (data[3:0] > member_count);
+          end
+          // SD on member 0 carries the far end's own SD-P and is ignored
+          REQ_SD: begin
+            far_key = (data[3:0] == '0) ? 8'd0 : {data[7:4], 4'(4'd15 - data[3:0])};
+            far_bad = data[3:0] > member_count;
           end
           default: begin
             far_key = '0;

@@ -46,6 +46,7 @@ module psw_oam_port
 );
 
   localparam int QUEUE_DEPTH = 4;
+  localparam int CLIENTS = 20;
 
   // One RAM row per client. Bits 31:0 and 63:32 are the two state words
   // that software reads.
@@ -69,6 +70,10 @@ module psw_oam_port
     logic [6:0]  row;
     logic        effect;
     logic        access;
+    logic [2:0]  cv_steps;    // tick boundaries to count
+    logic [1:0]  sd_windows;  // window boundaries, 2 for two or more
+    logic        cv_phase;
+    logic        sd_phase;
     logic        data;
     logic        bip;
     logic        cv;
@@ -144,6 +149,8 @@ module psw_oam_port
   logic        op_here;
   logic        op_expire;
   logic        op_expired;
+  logic        op_restart_here;
+  logic        skip_ok;
 
   // TABLE LOOKUP (stage A)
   logic        slot_valid;
@@ -208,15 +215,94 @@ module psw_oam_port
   // The pending access takes the first visit of its own client, of a slot
   // without a client, or of an idle block. An idle block changes nothing
   // but the tick bookkeeping, which the client's next visit catches up.
-  assign op_here = op_pending & ~clear_active & (~entry_valid | entry_target | is_idle);
+  assign op_here = op_pending & ~clear_active & (~entry_valid | entry_target | (is_idle & skip_ok));
   assign visit_block = entry_valid & (~op_here | entry_target);
   assign op_expire = op_pending & ~op_here & op_last;
+  assign op_restart_here = op_here & op_write & op_restart;
+
+  // TICK BOOKKEEPING
+  // Every lookup of a client's slot compares the shared phases with those of
+  // its last lookup. A lookup given to an access keeps the boundaries it saw
+  // as owed, and the client's next visit counts them. An access can take
+  // a client's visits in a row while software polls, so a client that owes
+  // three ticks keeps its visit at the next tick, which bounds the count and
+  // lets SF be raised under polling. A restart drops what was owed.
+  logic [CAL_SLOTS-1:0]      seen_cv;
+  logic [CAL_SLOTS-1:0]      seen_sd;
+  logic [CAL_SLOTS-1:0][1:0] owed_cv;
+  logic [CAL_SLOTS-1:0][1:0] owed_sd;
+  logic                      client_seen_cv;
+  logic                      client_seen_sd;
+  logic [1:0]                client_owed_cv;
+  logic [1:0]                client_owed_sd;
+  logic                      cv_step;
+  logic                      sd_step;
+  logic                      restart_target;
+  logic [2:0]                cv_count;
+  logic [1:0]                sd_count;
+
+  always_comb begin
+    client_seen_cv = 1'b0;
+    client_seen_sd = 1'b0;
+    client_owed_cv = '0;
+    client_owed_sd = '0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (entry_client == 5'(c)) begin
+        client_seen_cv = seen_cv[c];
+        client_seen_sd = seen_sd[c];
+        client_owed_cv = owed_cv[c];
+        client_owed_sd = owed_sd[c];
+      end
+    end
+  end
+
+  assign cv_step = client_seen_cv != cv_tick;
+  assign sd_step = client_seen_sd != sd_tick;
+  assign skip_ok = ~(cv_step & (client_owed_cv == 2'd3));
+  assign restart_target = op_restart_here & entry_target;
+
+  always_comb begin
+    cv_count = {1'b0, client_owed_cv} + {2'd0, cv_step};
+    sd_count = (client_owed_sd == 2'd0) ? {1'b0, sd_step} : 2'd2;
+    if (client_owed_sd == 2'd1 && !sd_step) begin
+      sd_count = 2'd1;
+    end
+    if (restart_target) begin
+      cv_count = {2'd0, cv_step};
+      sd_count = {1'b0, sd_step};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (rst) begin
+        seen_cv[c] <= 1'b0;
+        seen_sd[c] <= 1'b0;
+        owed_cv[c] <= '0;
+        owed_sd[c] <= '0;
+      end else if (entry_valid && entry_client == 5'(c)) begin
+        seen_cv[c] <= cv_tick;
+        seen_sd[c] <= sd_tick;
+        owed_cv[c] <= visit_block ? 2'd0 : cv_count[1:0];
+        owed_sd[c] <= visit_block ? 2'd0 : sd_count;
+      end else if (op_restart_here && op_client == 5'(c)) begin
+        seen_cv[c] <= cv_tick;
+        seen_sd[c] <= sd_tick;
+        owed_cv[c] <= '0;
+        owed_sd[c] <= '0;
+      end
+    end
+  end
 
   always_comb begin
     lookup.valid = visit_block | op_here;
     lookup.row = {2'b00, op_here ? op_client : entry_client};
     lookup.effect = visit_block;
     lookup.access = op_here;
+    lookup.cv_steps = cv_count;
+    lookup.sd_windows = sd_count;
+    lookup.cv_phase = cv_tick;
+    lookup.sd_phase = sd_tick;
     lookup.data = is_data;
     lookup.bip = is_oam & (block_byte[1] == OAM_BIP);
     lookup.cv = is_oam & (block_byte[1] == OAM_CV);
@@ -302,8 +388,8 @@ module psw_oam_port
   logic        current_sd_tick;
   logic [11:0] current_period;
   logic        restart_c1;
-  logic        c1_cv_step;
   logic        c1_sd_window;
+  logic [14:0] c1_timer_sum;
   logic [3:0]  c1_count;
   logic [7:0]  c1_acc;
   logic [13:0] c1_timer;
@@ -322,6 +408,7 @@ module psw_oam_port
   logic        c2_aps;
   logic [15:0] c2_rx;
   logic        c2_sd_window;
+  logic        c2_window_empty;  // a whole window passed without a counted visit
   logic [3:0]  c2_count;
   logic [13:0] c2_limit;
   logic        c2_bip_hit;
@@ -353,8 +440,7 @@ module psw_oam_port
 
   assign restart_c1 = visit_c1.access & op_restart;
 
-  assign c1_cv_step = visit_c1.effect & (current_cv_tick != cv_tick);
-  assign c1_sd_window = visit_c1.effect & (current_sd_tick != sd_tick);
+  assign c1_sd_window = visit_c1.effect & (visit_c1.sd_windows != 2'd0);
 
   always_comb begin
     c1_count = '0;
@@ -374,10 +460,11 @@ module psw_oam_port
 
   always_comb begin
     c1_timer = restart_c1 ? 14'd0 : current_timer;
+    c1_timer_sum = {1'b0, c1_timer} + {12'd0, visit_c1.cv_steps};
     if (visit_c1.effect && visit_c1.cv) begin
       c1_timer = '0;
-    end else if (c1_cv_step && c1_timer != '1) begin
-      c1_timer = c1_timer + 14'd1;
+    end else if (visit_c1.effect) begin
+      c1_timer = c1_timer_sum[14] ? 14'h3FFF : c1_timer_sum[13:0];
     end
   end
 
@@ -386,8 +473,8 @@ module psw_oam_port
     c1_fields.acc = c1_acc;
     c1_fields.armed = (current_armed & ~restart_c1) | (visit_c1.effect & visit_c1.bip);
     c1_fields.timer = c1_timer;
-    c1_fields.cv_tick = visit_c1.effect ? cv_tick : current_cv_tick;
-    c1_fields.sd_tick = visit_c1.effect ? sd_tick : current_sd_tick;
+    c1_fields.cv_tick = visit_c1.effect ? visit_c1.cv_phase : current_cv_tick;
+    c1_fields.sd_tick = visit_c1.effect ? visit_c1.sd_phase : current_sd_tick;
     c1_fields.period = (visit_c1.access && op_write) ? op_period : current_period;
   end
 
@@ -425,6 +512,7 @@ module psw_oam_port
     c2_rx <= visit_c1.rx;
     c2_fields <= c1_fields;
     c2_sd_window <= c1_sd_window;
+    c2_window_empty <= visit_c1.effect & (visit_c1.sd_windows == 2'd2);
     c2_count <= c1_count;
     c2_limit <= c1_limit;
     c2_bip_hit <= visit_c1.effect & visit_c1.bip & current_armed & ~restart_c1;
@@ -445,7 +533,7 @@ module psw_oam_port
   logic        queue_room;
   logic        post;
 
-  assign errors_start = c2_restart ? 9'd0 : previous_errors;
+  assign errors_start = (c2_restart | c2_window_empty) ? 9'd0 : previous_errors;
   assign errors_step = c2_bip_hit ? c2_count : 4'd0;
   assign errors_add = {1'b0, errors_start} + {6'd0, errors_step};
   assign errors_sum = errors_add[9] ? 9'h1FF : errors_add[8:0];

@@ -13,12 +13,14 @@ module psw_reset_ctrl (
   logic core_release_n;
   logic fab_release_n;
   logic fab_pin_core;
+  logic core_pin_fab;
+  logic fab_clear_async;
 
   // COPIES FOR THE OTHER DOMAIN
   psw_reset_sync u_core_in_fab (
     .clk         (clk_fab),
     .rst_n_async (rst_core_n),
-    .rst_out     (core_rst_fab)
+    .rst_out     (core_pin_fab)
   );
 
   psw_reset_sync u_fab_in_core (
@@ -33,7 +35,7 @@ module psw_reset_ctrl (
   // glitch while the pin is high. At the functional clocks the core copy
   // of the fabric pin is always released first, and the fabric gate only
   // matters where the two clocks come closer.
-  assign core_release_n = rst_core_n & ~core_rst_fab;
+  assign core_release_n = rst_core_n & ~core_pin_fab;
   assign fab_release_n = rst_fab_n & ~fab_pin_core;
 
   psw_reset_sync u_core (
@@ -56,11 +58,24 @@ module psw_reset_ctrl (
   // core end then replayed the last request and answered the next one with
   // its stale reply. A new request needs two fabric edges after the fabric
   // reset ends before its toggle changes, and this copy ends two core edges
-  // after it.
+  // after it, and its flop below one edge later.
   psw_reset_sync u_fab_clear_in_core (
     .clk         (clk_core),
     .rst_n_async (~fab_rst),
-    .rst_out     (fab_rst_core)
+    .rst_out     (fab_clear_async)
   );
+
+  // COPIES FOR THE CROSSING
+  // Both copies above are asserted asynchronously, so one edge could see them at
+  // one load of the crossing and not at another, and a half-cleared handshake
+  // starts a core access or leaves the slave waiting. The crossing takes each
+  // copy from one flop of its own domain, so that all its loads see it at one edge.
+  always_ff @(posedge clk_fab) begin
+    core_rst_fab <= core_pin_fab;
+  end
+
+  always_ff @(posedge clk_core) begin
+    fab_rst_core <= fab_clear_async;
+  end
 
 endmodule

@@ -78,6 +78,7 @@ reason = "the fabric domain reset, asserted asynchronously into the core end of 
 [[crossing]]
 scheme = "reset"
 from = ["u_reset.u_core_in_fab.stage2_n", "u_reset.u_fab_in_core.stage2_n"]
+to = ["u_reset.u_core.stage1_n", "u_reset.u_core.stage2_n", "u_reset.u_fab.stage1_n", "u_reset.u_fab.stage2_n"]
 reason = "each domain's copy of the other reset holds its own reset synchronizer until the other side has cleared its end of the handshake"
 
 [[crossing]]
