@@ -22,7 +22,7 @@ First reading
    * - R1
      - Input 0 carries 20 clients and two groups bridge from it onto outputs that are busy on internal slots 20 to 38. The first bridge takes slot 39 and the second finds no slot free at both ends.
      - high
-     - The member's own internal slot is tried first, shared at the output side. Otherwise a slot free at both ends is searched. The bound is stated (success while the port has at most one other unshared bridge). A failed search changes nothing, raises an interrupt and records the group's status. The unplaceable case stays in the specification as the limit of non-blocking operation.
+     - The member's own internal slot is tried first, shared at the output side. Otherwise a slot free at both ends is searched. The bound is stated (success while the input port reads at most one internal slot more than its connected ingress slots need, each pair of another unshared bridge and each further multicast read counting as one). A failed search changes nothing, raises an interrupt and records the group's status. The unplaceable case stays in the specification as the limit of non-blocking operation.
      - ``protect``
    * - R2
      - Software adds a connection in three writes, and between them the engine patches the same slot or a commit publishes half of the edit.

@@ -94,7 +94,7 @@ Ports
      - 32
      - ``clk_fab``
      - south
-     - read data, 0 for a write
+     - read data, 0 for a write that ends OKAY
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - out
      - 1 each
@@ -106,7 +106,7 @@ Ports
      - 1
      - ``clk_fab``
      - south
-     - level, high while an unmasked bit 3:0 of IRQ_STATUS is set, or FAR_END is set and enabled
+     - level, high while an unmasked bit 3:0 of IRQ_STATUS is set, or FAR_END is set and enabled. Low from the first rising edge of ``clk_fab`` after ``rst_fab_n`` falls, and the level again from the second ``clk_fab`` edge after the fabric reset ends
    * - ``scan_en``
      - in
      - 1
@@ -263,7 +263,7 @@ Data phase in ``clk_fab`` cycles:
      - data phase
    * - fabric register
      - 2
-   * - illegal size, alignment or address in the fabric range, write to a read-only fabric register
+   * - illegal size or alignment at any address, illegal address in the fabric range, write to a read-only fabric register
      - 3, ERROR
    * - core target that answers L core cycles after the access reaches the core
      - 6 + floor(0.32 (L + 3 + f)), where f (0 to 1) is the phase of the two clocks, and one more for ERROR. That is 8 for L = 4 and 27 for L = 64
@@ -279,7 +279,7 @@ Registers
 
 The reset column gives the value after the reset of the register's own domain. Core registers are reset by the core reset, fabric registers by the fabric reset.
 Access is RO (read only, a write ends with ERROR), RW, W1C (write 1 to clear, read gives the bits) or WO (reads 0).
-Bits not listed read 0 and are ignored on write. A write always returns read data 0.
+Bits not listed read 0 and are ignored on write. A write that ends OKAY returns read data 0. The read data of an ERROR response is not defined.
 
 Fabric registers
 ~~~~~~~~~~~~~~~~
@@ -376,7 +376,7 @@ A write to a control register takes effect at the second rising edge of ``clk_co
      - 11:0
      - 8
      - RW
-     - rounds of 20 cycles in a multiframe, 0 meaning 4096. The strobe must come every MF_LENGTH rounds. A shorter length ends the running multiframe at the end of the current round
+     - rounds of 20 cycles in a multiframe, 0 meaning 4096. The strobe must come every MF_LENGTH rounds. A shorter length ends the running multiframe at the end of the current round. The round counter takes a new length at the third rising edge of ``clk_core`` after the access reaches the core
    * - 0x010C
      - COMMIT_COUNT
      - 15:0
@@ -388,13 +388,13 @@ A write to a control register takes effect at the second rising edge of ``clk_co
      - 0 STROBE_ERROR
      - 0
      - W1C
-     - a strobe off the calendar realigned it. The first strobe after a core reset does not set it
+     - a strobe off the calendar realigned it, set at the third rising edge of ``clk_core`` after the strobe is at the pins. The first strobe after a core reset does not set it
    * - 0x0110
      - IRQ_STATUS
      - 1 STROBE_MISSING
      - 0
      - W1C
-     - a multiframe started without its strobe, from the first multiframe start after a core reset
+     - a multiframe started without its strobe, from the first multiframe start after a core reset, set at the third rising edge after the multiframe start
    * - 0x0110
      - IRQ_STATUS
      - 2 ENGINE_FAIL
@@ -406,7 +406,7 @@ A write to a control register takes effect at the second rising edge of ``clk_co
      - 3 OAM
      - 0
      - W1C
-     - a path OAM event was deferred because its queue was full
+     - a bit of OAM_OVERFLOW was set
    * - 0x0110
      - IRQ_STATUS
      - 4 FAR_END
@@ -479,7 +479,7 @@ A connection from ingress port i, slot s to egress port p, slot t on internal sl
 
 * A shadow write is accepted only while HOLD_GRANTED is set. Without the grant, with k of m or more, or with a value of 20 or more in the ingress or egress map, it ends with ERROR and writes nothing. The space map takes any value.
 * A write to the active copy ends with ERROR. Shadow reads need no hold.
-* A read waits until the calendar reaches slot k/2 and returns the entry as the lookup of that cycle sees it, so a read of the active copy returns what the datapath uses. In the cycle of a copy it still returns the old entry. The answer comes 5 to 24 core cycles after the access reaches the core, or ERROR after 44 cycles if the calendar never reaches the slot (a strobe stuck high).
+* A read waits until the calendar reaches slot k/2 and returns the entry as the lookup of that cycle sees it, so a read of the active copy returns what the datapath uses. In the cycle of a copy it still returns the old entry. The answer comes 5 to 24 core cycles after the access reaches the core, up to one round later where a realignment skips the slot, or ERROR after 44 cycles if the calendar never reaches the slot (a strobe stuck high).
 * Entries with k of m or more read as 0. Unused data bits are ignored on write and read as 0.
 * A core reset clears both copies.
 
@@ -527,7 +527,7 @@ Global and client table accesses answer 5 core cycles after the access reaches t
      - 4:0
      - 10
      - RW
-     - CV tick of 2^value rounds (13.1 us at reset)
+     - CV tick of 2^value rounds (13.1 us at reset). The first tick after a change can be short
    * - 0x8400 + 0x80 p + 4 s
      - CLIENT_TABLE
      - 5, 4:0
@@ -597,7 +597,7 @@ The state of a client, as read through STATE_LOW and STATE_HIGH:
      - tick and window phase last counted
 
 A restart clears acc, armed, timer and errors and keeps sd, sf and the APS word.
-A state access to a client that has no slot on a port whose every slot belongs to another client and carries no idle block ends with ERROR after one round, 25 core cycles after it reaches the core. So does one where the only idle blocks belong to clients that have already given visits over three ticks to accesses (the plan, section Software access to client state).
+A state access to a client that has no slot on a port whose every slot belongs to another client and carries no idle block, or where a realignment skips the client's visit, ends with ERROR after one round, 25 core cycles after it reaches the core. So does one where the only idle blocks belong to clients that have already given visits over three ticks to accesses (the plan, section Software access to client state).
 
 Protection engine
 ~~~~~~~~~~~~~~~~~
@@ -675,7 +675,7 @@ Unlisted addresses in 0xA000 to 0xBFFF end with ERROR.
      - 7:0
      - 1
      - RW
-     - multiframes between CV blocks on outgoing protection paths, 0 acting as 1
+     - multiframes between CV blocks on outgoing protection paths, 0 acting as 1. After a change, the first CV block comes within the longer of the two periods, and then every new period
    * - 0xA100 + 4 g
      - GROUP_STATE
      - 23:0
@@ -721,7 +721,7 @@ The group row (256 bits, written through ROW_DATA and ROW_COMMAND):
      - client number of the protection path at its ingress port
    * - 235:232
      - member count N
-     - members 1 to N take part, 0 turns the group off
+     - members 1 to N take part, 0 turns the group off. A group with N = 0 makes no step, but its words are still arbitrated, and a far-end switching request sets ENG_EVENTS bit 1
    * - 239:236
      - wait-to-restore timer
      - state, written as 0
@@ -801,7 +801,7 @@ Path OAM
    * - requests
      - outcome
    * - event of a port whose queue of 4 is full, even with a pop in the same cycle
-     - refused and retried at the client's next visit, with OAM_OVERFLOW and IRQ_STATUS bit 3 set. SF is retried at every visit, SD from the next window, an APS change at the next APS block. A condition that ends before the retry is not reported
+     - refused and retried at the client's next visit, with the port's OAM_OVERFLOW bit set, and IRQ_STATUS bit 3 when the port's OAM_OVERFLOW bit sets. SF is retried at every visit, SD from the next window, an APS change at the next APS block. A condition that ends before the retry is not reported
    * - software state access and a block of the same client
      - taken within the same visit, the access first and the block after it
    * - visits of one client in consecutive slots or up to four apart

@@ -45,7 +45,7 @@ Sizing
 ~~~~~~
 
 Internal slot k is carried in calendar cycle k/2 on lane k mod 2, so m = 40 uses every lane-cycle of a round.
-At m = 40 the switch is strictly non-blocking, and a bridge never has to move a live connection.
+At m = 40 the switch is strictly non-blocking for unicast connections, and the engine never moves a live connection.
 Below 40 it is rearrangeable only, and software must supply a map for each protection state.
 
 We keep m = 40.
@@ -103,6 +103,7 @@ The block at the ingress pins in cycle n is slot c of stage A in the same cycle 
 * The multiframe counter runs for MF_LENGTH rounds (8 at reset) and marks each multiframe start (``mf_start``, stage A of slot 0 in round 0) whether or not a strobe comes. A multiframe start without its strobe sets IRQ_STATUS bit 1, and the commit still happens on time. This holds from the first start after a core reset, before any strobe has come, so a core reset usually sets bit 1.
 * The round counter wraps when it reaches MF_LENGTH - 1 or more, so a shorter length written in mid-multiframe ends the running multiframe at the end of the current round.
 * A realigning strobe makes no ``mf_start`` for the multiframe that it starts, so a pending commit waits for the next one.
+* A strobe one cycle early is seen in the cycle that the old count calls its multiframe start. That start still samples a pending commit and sets the OAM flags, and sets no STROBE_MISSING.
 
 The latency of blocks in flight across a realignment is not defined.
 
@@ -336,7 +337,7 @@ Map reads
 
 A map read waits for the cycle in which the calendar reaches k/2 and takes the entry from the lane AND-OR of that cycle, the one that serves the lookup.
 A read of the active copy therefore returns the entry that the datapath used in that cycle. In the cycle of ``commit_done`` that is still the old entry.
-A realignment can skip the cycle once. If the calendar never reaches it (a strobe stuck high), the read ends with ERROR after a little over two rounds. The interface gives both bounds.
+A realignment can skip the cycle once. The answer comes 5 to 24 core cycles after the access reaches the core, up to one round later where a realignment skips the slot, or ERROR after 44 cycles if the calendar never reaches the slot (a strobe stuck high).
 
 Path OAM
 --------
@@ -397,8 +398,7 @@ On each visit, in this order:
 
 * A data block adds its payload parity to the accumulator.
 * A BIP block, if the row is armed, adds popcount(accumulator XOR byte 2) to the error count. The accumulator is cleared and the row armed. The first BIP block after a clear or restart only arms the check.
-* A CV block clears the timer.
-* A tick boundary increments the timer.
+* A CV block clears the timer, and a tick boundary at that visit is not counted. At other visits each tick boundary counted increments the timer.
 * A window boundary sets sd to (errors > OAM_SD_THRESHOLD) and restarts the error count.
 * sf becomes (period != 0 and timer >= floor(3.5 x period)). SF is reported at the first visit after 3.5 periods without a CV block, to within one tick, and cleared at the first visit after a CV block.
 * An APS block sets the APS word to {byte 3, byte 2}.
@@ -426,10 +426,10 @@ A state access waits at its port, with its fields in one register shared by all 
 
 * a visit of the client itself, where the access is applied first and the block after it,
 * a slot that has no client,
-* a slot carrying an idle block, whose own client skips that visit. An idle block changes only the tick and window phases, and the client's next visit counts those. A client that already owes three ticks keeps a visit that would owe a fourth, so that its count stays exact and SF is raised while software polls.
+* a slot carrying an idle block, whose own client then skips that visit. An idle block is a visit like any other, which counts the tick and window boundaries and updates sf, and a visit skipped for an access leaves those boundaries to the client's next visit. A client that already owes three ticks keeps a visit that would owe a fourth, so that its count stays exact and SF is raised while software polls.
 
 A read returns the row as written by that visit. A write sets the period and, with bit 31, restarts the monitor.
-If no such visit comes within one round, the access ends with ERROR. This happens only for a client without slots on a port whose slots all belong to other clients and carry no idle block, or whose idle blocks belong to clients that owe three ticks.
+If no such visit comes within one round, the access ends with ERROR. This happens only for a client without slots on a port whose slots all belong to other clients and carry no idle block, or whose idle blocks belong to clients that owe three ticks, or where a realignment skips the client's visit.
 
 Clear after reset
 ~~~~~~~~~~~~~~~~~
@@ -474,7 +474,7 @@ Each source gives an 8-bit key {request code, 15 - member}. The larger key wins,
 
 * A member gives SF or SD from path OAM and FS, MS or EXER from a software command, whichever code is highest.
 * The protection path gives LO (lockout command) or SF-P for member 0. SD-P counts as SD of member 0.
-* The far end counts only with LO or SF-P on member 0, or FS, SF, SD, MS or WTR on a member 1 to N. Any other word is ignored, and a switching request on a member outside 1 to N sets ENG_EVENTS bit 1.
+* The far end counts only with LO or SF-P on member 0, or FS, SF, SD, MS or WTR on a member 1 to N. LO or SF-P on a member other than 0, and FS, SF, MS or WTR on a member outside 1 to N, and SD above N, set ENG_EVENTS bit 1. Every other word, SD on member 0 included, is ignored.
 * A member above N gives no key.
 
 The keys of a word are formed as the word is registered, and the far end's key is kept apart.
@@ -495,8 +495,8 @@ Wait-to-restore
 When the previous top request was this end's SF or SD, the new one is below WTR and the group carries a bridge, the timer is loaded with WTR_LOAD and the group requests WTR of its bridged member.
 While it runs, source 14 bids WTR of the group's bridge (the pending one while a step waits for its commit) when it has no request of its own.
 It loses one tick at a visit where the row's epoch bit differs from the time base's. It is cleared when a request above WTR wins, from either end, and the bridge is released at the visit where it reaches 0.
-The time base toggles its epoch every (WTR_PERIOD + 1) x 1024 cycles, one minute at reset, so the wait lasts WTR_LOAD periods to within one period and one sweep.
-WTR_PERIOD must exceed two sweeps, and WTR_LOAD = 0 releases at once.
+The time base toggles its epoch every (WTR_PERIOD + 1) x 1024 cycles, one minute at reset, so the wait lasts WTR_LOAD periods to within one period and one sweep, counted with the steps that stop it.
+WTR_PERIOD must exceed two such sweeps, and WTR_LOAD = 0 releases at once.
 
 Port schedule and sweep
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,8 +597,8 @@ The step fails when the client has no slot, has more slots than the protection p
 Limit of non-blocking operation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At m = 40 the search always succeeds while the local input port carries at most one other bridge that could not share its internal slot.
-With more such bridges from one port the search can fail. Software can provision groups so that sharing always succeeds.
+At m = 40 the search always succeeds while the local input port reads at most one internal slot more than its connected ingress slots need. Each pair of another bridge that could not share, and each further read of one ingress slot for multicast, is such a read.
+With more such reads from one port the search can fail. Software can provision groups so that sharing always succeeds.
 Where the search fails, the engine changes nothing and raises an interrupt, and software commits the map that it keeps for that protection state. The engine never moves a live connection.
 
 Select patch
@@ -607,6 +607,7 @@ Select patch
 The select patch replaces the working connection to the member's local output.
 It finds the output's entries that take the working path's client, whose egress slots are the targets, and pairs them in calendar order with the protection client's ingress slots.
 Each pair keeps its old internal slot where the new source port is unread or reads the same slot there. Otherwise it takes the lowest slot free at the local output where the new source port is unread or reads the same slot. Old entries not reused are cleared.
+The targets' old entries count as free, and slots planned for earlier pairs as taken.
 Unselect is the same patch with the two sources exchanged. A select or unselect that finds no entry to replace, or a protection client with fewer slots than the targets, fails.
 
 Atomicity and failure
@@ -614,10 +615,10 @@ Atomicity and failure
 
 Every pair is planned before the first write, and the shadow is not read again inside the step, so a step writes its whole patch or nothing.
 A failed step writes nothing, leaves the pending, bridged and APS state as they were, sets the group's fail bit and ENG_EVENTS bit 0, records the group and the count in ENG_STATUS and raises IRQ_STATUS bit 2.
-A group whose fail bit is set makes no step while its wanted bridge and selector stay those of its previous visit. A change of them, or clearing the fail bit, lets it try again.
+A group whose fail bit is set makes no step while its wanted bridge and selector stay those of its previous visit. A change of them, or clearing the fail bit, lets it try again. A step that succeeds clears the group's fail bit.
 
 Each scan of the m internal slots takes m + 5 cycles, because the column read at every port, the pick of the step's ports and the outcome are registered.
-A step lasts 12 + p(m + 11) cycles for p pairs, plus m + 5 for the scan of the old entries when it removes a bridge or replaces a selector, and m + 1 more when that scan finds entries to clear.
+A step lasts 12 + p(m + 11) cycles for p pairs, plus m + 5 for the scan of the old entries when it removes a bridge or replaces a selector, and m + 1 more when that scan finds entries to clear, which a select or unselect always does.
 At m = 40 that is 267 cycles for a 5-slot bridge, 353 for a 5-slot select, 98 for the removal of a bridge and at most 1,118 cycles (716 ns).
 From an OAM event to the start of its step takes at most one sweep and 22 cycles while no other step runs.
 
