@@ -16,7 +16,7 @@ REPORTS := $(BUILD)/reports
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco eco_case final check check_route check_gating check_gating_case equiv equiv_fault
 .PHONY: check_spares check_spares_case
-.PHONY: early ci measure clock_report clock_slew series_cost paths views gate_enables_case
+.PHONY: early ci cross measure clock_report clock_slew series_cost paths views gate_enables_case
 .PHONY: scan_flush four_state_reset unit_map abstract_check footprint power_record power_record_case
 .PHONY: signoff release full_signoff bumps clean FORCE
 .PHONY: metal_eco metal_eco_case eco_trial eco_trial_signoff eco_trial_pins clock_compare port_slack
@@ -420,14 +420,22 @@ define signoff_run
 	  esac
 endef
 
+# The crossing's reset cases, with the window of an asynchronous assertion emulated at the flop
+# that it would leave behind (tb/cross).
+cross:
+	@mkdir -p $(LOGS)
+	$(call run_stage,cross,env CROSS_BUILD=$(BUILD)/tb/cross sh tb/cross/run.sh)
+	@grep -E '^CROSS ' $(LOGS)/cross.log
+
 early: $(BUILD)/place.def
 	$(call signoff_run,ci-early,--early $(BUILD)/place.def)
 
-# The function checks, the layout from synthesis through detailed routing with its checks, the
+# The function checks and the crossing's reset cases, the layout from synthesis through detailed routing with its checks, the
 # final layout's own checks, equivalence of the final netlist with the RTL, the series costs and
 # path classes, and the metal-only trial with the stage's refusal cases.
 ci:
 	$(call signoff_run,ci-function,--only $(CI_CHECKS))
+	$(MAKE) cross
 	$(MAKE) gate_enables_case
 	$(MAKE) check_route eco_case check
 	$(MAKE) final
@@ -781,7 +789,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@$(MAKE) --no-print-directory final
 	@status=0; summary=""; \
-	  for part in full_signoff measure clock_report check_gating check_gating_case check_spares check_spares_case equiv equiv_fault \
+	  for part in full_signoff cross measure clock_report check_gating check_gating_case check_spares check_spares_case equiv equiv_fault \
 	      scan_flush four_state_reset views abstract_check footprint series_cost paths port_slack clock_slew unit_map power_record power_record_case eco_trial metal_eco_case; do \
 	    if $(MAKE) --no-print-directory $$part; then summary="$$summary PASS:$$part"; else summary="$$summary FAIL:$$part"; status=1; fi; \
 	  done; \

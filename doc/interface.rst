@@ -268,7 +268,7 @@ Data phase in ``clk_fab`` cycles:
    * - core target that answers L core cycles after the access reaches the core
      - 6 + floor(0.32 (L + 3 + f)), where f (0 to 1) is the phase of the two clocks, and one more for ERROR. That is 8 for L = 4 and 27 for L = 64
    * - core access while the core is in reset
-     - 3, ERROR
+     - 3, ERROR, or 4 where ``rst_core_n`` falls in the fabric cycle before the decode
    * - core access that no target answers within 127 core cycles
      - 48, ERROR. No address of the map leads to it
 
