@@ -79,7 +79,15 @@
       "+test=protect",
       "+test=commit +far_end_fault",
       "+test=eng_events",
-      "+test=far_end_irq"
+      "+test=far_end_irq",
+      "+test=oam_polling",
+      "+test=prot_oam_rate",
+      "+test=prot_oam_start",
+      "+test=strobe_missing",
+      "+test=request_command",
+      "+test=request_command +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=request_command +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=far_end_words"
     ]
   },
   "spec": "doc/plan.rst",

@@ -91,6 +91,7 @@ module psw_tb;
   `include "psw_tb_plans.svh"
   `include "psw_tb_tests.svh"
   `include "psw_tb_events.svh"
+  `include "psw_tb_corners.svh"
 
   // CHECKS
   function automatic void fail(string message);

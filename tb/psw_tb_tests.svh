@@ -1755,8 +1755,8 @@
 
   // RUN SELECTION
   // Each run has its own process, so that each is built as its own routine.
-  bit test_start;
-  bit test_done;
+  bit test_start = 0;
+  bit test_done = 0;
   bit test_known;
 
   initial begin
@@ -1849,6 +1849,60 @@
     end
   end
 
+  initial begin
+    wait (test_start);
+    if (test_name == "oam_polling") begin
+      void'($urandom(seed));
+      test_oam_polling();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "prot_oam_rate") begin
+      void'($urandom(seed));
+      test_prot_oam_rate();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "prot_oam_start") begin
+      void'($urandom(seed));
+      test_prot_oam_start();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "strobe_missing") begin
+      void'($urandom(seed));
+      test_strobe_missing();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "request_command") begin
+      void'($urandom(seed));
+      test_request_command();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "far_end_words") begin
+      void'($urandom(seed));
+      test_far_end_words();
+      test_done = 1;
+    end
+  end
+
   task automatic run_test(string name);
     test_known = 0;
     test_known |= (name == "workload");
@@ -1861,6 +1915,12 @@
     test_known |= (name == "protect");
     test_known |= (name == "eng_events");
     test_known |= (name == "far_end_irq");
+    test_known |= (name == "oam_polling");
+    test_known |= (name == "prot_oam_rate");
+    test_known |= (name == "prot_oam_start");
+    test_known |= (name == "strobe_missing");
+    test_known |= (name == "request_command");
+    test_known |= (name == "far_end_words");
     if (!test_known) begin
       fail($sformatf("unknown test %s", name));
       return;

@@ -4,6 +4,7 @@
   localparam int MODE_IDLE = 2;
   localparam int MODE_RANDOM = 3;
   localparam int MODE_OAM = 4;
+  localparam int MODE_BIP_IDLE = 5;
 
   int traffic_mode [PORTS][CAL_SLOTS];
   logic [63:0] round_payload [PORTS];
@@ -15,6 +16,7 @@
   int bip_gap [PORTS][CAL_SLOTS];
   int bip_every;
   logic [7:0] bip_flip [PORTS][CAL_SLOTS];
+  logic [7:0] bip_flip_every [PORTS][CAL_SLOTS];  // flipped in every BIP block
   int cv_every [PORTS][CAL_SLOTS];
   longint cv_last [PORTS][CAL_SLOTS];
   logic [15:0] aps_send [PORTS][CAL_SLOTS];
@@ -26,9 +28,9 @@
   // strobe schedule
   int mf_rounds;
   int rounds_since_strobe;
-  int strobes_to_skip;
-  bit strobe_extra;
-  bit strobe_stuck;
+  int strobes_to_skip = 0;
+  bit strobe_extra = 0;
+  bit strobe_stuck = 0;
   int strobes_sent;
 
   // measurement
@@ -64,6 +66,8 @@
       end
       MODE_OAM:
         return oam_client_block(p, s);
+      MODE_BIP_IDLE:
+        return bip_or_idle(p, s);
       default: begin
         if ($urandom_range(7) == 0)
           return tagged_block(HEADER_CONTROL, client_control_type($urandom_range(9)), cycle, p, s);
@@ -76,6 +80,7 @@
     bip_sum[p][c] = '0;
     bip_gap[p][c] = 0;
     bip_flip[p][c] = '0;
+    bip_flip_every[p][c] = '0;
     cv_every[p][c] = 0;
     cv_last[p][c] = 0;
     aps_pending[p][c] = 0;
@@ -103,7 +108,7 @@
       return oam_block(OAM_APS, aps_send[p][c][7:0], aps_send[p][c][15:8]);
     end
     if (bip_every > 0 && bip_gap[p][c] >= bip_every) begin
-      block = oam_block(OAM_BIP, bip_sum[p][c] ^ bip_flip[p][c], 8'h00);
+      block = oam_block(OAM_BIP, bip_sum[p][c] ^ bip_flip[p][c] ^ bip_flip_every[p][c], 8'h00);
       bip_sum[p][c] = '0;
       bip_gap[p][c] = 0;
       bip_flip[p][c] = '0;
@@ -116,6 +121,17 @@
     bip_sum[p][c] ^= bip8_of(block);
     bip_gap[p][c]++;
     return block;
+  endfunction
+
+  // A client without data: a BIP block in even rounds, which carries only
+  // its flipped bits, and the idle block in odd rounds
+  function automatic block_t bip_or_idle(int p, int s);
+    longint round;
+    round = model.round_now + ((s == 0) ? 1 : 0);
+    if (round % 2 != 0)
+      return IDLE_BLOCK;
+    bip_blocks_sent++;
+    return oam_block(OAM_BIP, bip_flip_every[p][oam_client[p][s]], 8'h00);
   endfunction
 
   // Slot of the coming cycle as the block's calendar will count it
@@ -177,6 +193,7 @@
     model.step_ingress(blocks, strobe);
     model.step_egress(egress);
     measure_egress(egress);
+    watch_egress(egress);
   end
 
   // Latency from the tag, pin to pin, and the count of client blocks
@@ -215,6 +232,47 @@
     end
     if (measuring)
       measure_cycles++;
+  endfunction
+
+  // EGRESS WATCH
+  // Blocks of one egress port in pin order, with the slot and lookup round of each
+  typedef struct {
+    int slot;
+    longint round;
+    block_t block;
+  } watched_t;
+
+  bit watch_on = 0;
+  int watch_port;
+  watched_t watched [$];
+
+  function automatic void watch_egress(block_t egress [PORTS]);
+    watched_t item;
+    if (!watch_on)
+      return;
+    item.slot = model.slot_of(cycle - PIPE_FIXED);
+    if (item.slot < 0)
+      return;
+    item.round = model.round_of(cycle - PIPE_FIXED);
+    item.block = egress[watch_port];
+    watched.push_back(item);
+  endfunction
+
+  function automatic void watch_start(int q);
+    watched.delete();
+    watch_port = q;
+    watch_on = 1;
+  endfunction
+
+  // Visits of one slot as watched
+  function automatic void watched_slot(int t, output block_t blocks [$], output longint visit_rounds [$]);
+    blocks = {};
+    visit_rounds = {};
+    foreach (watched[i])
+      if (watched[i].slot == t) begin
+        blocks.push_back(watched[i].block);
+        visit_rounds.push_back(watched[i].round);
+      end
   endfunction
 
   // Connections whose latency was measured before and after a commit
