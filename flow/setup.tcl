@@ -54,12 +54,14 @@ proc open_stage {database {tree_built 0}} {
 
 # REPAIR MARGINS
 # Repair aims 35 ps above zero setup slack, for a sign-off goal of +30 ps. The control classes
-# (engine loop, maps and commit, configuration and crossing) aim 25 ps higher, so that a spare gate
-# put in series by a metal-only fix still meets. Only the flow sees the extra margin, as setup
-# uncertainty on those classes' capture registers over the constraints' 20 ps (clk_core) and
-# 60 ps (clk_fab). It is never written into the constraints that sign-off reads.
+# (engine loop, maps and commit, configuration and crossing, and every clock gate's enable) aim
+# 40 ps higher, so that a spare gate put in series by a metal-only fix still meets: the costliest
+# logic spare's series bar is 87 ps, and repair ends 15 to 25 ps above its aim on these classes.
+# Only the flow sees the extra margin, as setup uncertainty on those classes' capture registers
+# and clock gates over the constraints' 20 ps (clk_core) and 60 ps (clk_fab). It is never
+# written into the constraints that sign-off reads.
 set setup_margin 35
-set control_margin 25
+set control_margin 40
 proc control_margins {} {
   global macro_types control_margin
   if {$::mode ne "func"} return
@@ -77,6 +79,8 @@ proc control_margins {} {
     }
   }
   set pins [get_pins -of_objects [dict values $registers] -filter "is_clock"]
+  set gates [get_cells -filter "ref_name =~ ICG*" *]
+  set pins [concat $pins [get_pins -of_objects $gates -filter "is_clock && direction == input"]]
   set_clock_uncertainty -setup [expr {20 + $control_margin}] $pins
   set_clock_uncertainty -setup [expr {60 + $control_margin}] [get_clocks clk_fab]
   puts "MARGIN setup $::setup_margin ps, $control_margin ps more at [llength $pins] control registers and on clk_fab"
