@@ -515,12 +515,12 @@ clock_slew: $(BUILD)/final/psw.def
 # The ten worst setup endpoints at SS and hold endpoints at FF in each mode, with the class of
 # each path and the worst path of every other class, in reports/paths_MODE.rpt, and the setup
 # margin of the control classes at SS. Control ends under the series bar must be among those
-# named for run44 in $(SERIES_NAMED), a copy of the list that this target wrote on run44. Both
+# named for run47 in $(SERIES_NAMED), a copy of the list that this target wrote on run47. Both
 # modes run whatever the first gives. It must also fail when a path fits no class, as with the
 # emptied patterns of tests/cases, on the margin of 1000 ps of tests/cases in every control
-# class, and on the end that tests/cases leaves out of the reference.
+# class, and on the control ends that the raised series bar of tests/cases brings under it.
 PATHS = DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final/psw.spef SERIES_NAMED=$(SERIES_NAMED) $(LAYOUT) flow/path_classes.tcl
-SERIES_NAMED := runs/series_ends_run44.txt
+SERIES_NAMED := runs/series_ends_run47.txt
 CONTROL_CLASSES := engine loop|maps and commit|crossing|gate enable
 paths: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -544,23 +544,22 @@ paths: $(BUILD)/final/psw.def
 	  elif [ "$$(grep -c -E '^FAIL ($(CONTROL_CLASSES)) setup at scene slow in mode func: .* margin \+1000\.0 ps$$' $(LOGS)/paths_margin.log)" -ne 4 ]; then \
 	    tail -20 $(LOGS)/paths_margin.log; echo "paths did not judge every control class against the margin of tests/cases"; exit 1; \
 	  else grep '^FAIL ' $(LOGS)/paths_margin.log; echo "paths failed every control class on the margin of tests/cases, as it must"; fi; \
-	  dropped=$$(grep -v '^#' $(SERIES_NAMED) | head -n 1 | awk '{print $$NF}'); \
-	  if MODE=func REPORT=$(LOGS)/paths_series.rpt CASE=tests/cases/series_ends_unnamed.tcl \
+	  if MODE=func REPORT=$(LOGS)/paths_series.rpt CASE=tests/cases/series_bar_raised.tcl \
 	      $(PATHS) > $(LOGS)/paths_series.log 2>&1; then \
-	    echo "paths passed the control end left out of the reference by tests/cases"; exit 1; \
-	  elif [ -z "$$dropped" ] || [ "$$(grep -c '^FAIL ' $(LOGS)/paths_series.log)" -ne 1 ] || \
-	      ! grep -F "FAIL control end $$dropped at " $(LOGS)/paths_series.log; then \
-	    tail -20 $(LOGS)/paths_series.log; echo "paths did not judge the control end left out of the reference by tests/cases"; exit 1; \
-	  else echo "paths failed the control end left out of the reference, as it must"; fi; \
+	    echo "paths passed the raised series bar of tests/cases"; exit 1; \
+	  elif [ "$$(grep -c '^FAIL control end .* is under the series bar and not named in the reference$$' $(LOGS)/paths_series.log)" -eq 0 ] || \
+	      [ "$$(grep -c '^FAIL ' $(LOGS)/paths_series.log)" -ne "$$(grep -c '^FAIL control end ' $(LOGS)/paths_series.log)" ]; then \
+	    tail -20 $(LOGS)/paths_series.log; echo "paths did not judge the control ends under the raised series bar of tests/cases"; exit 1; \
+	  else echo "paths failed $$(grep -c '^FAIL control end ' $(LOGS)/paths_series.log) control ends under the raised series bar of tests/cases, as it must"; fi; \
 	  exit $$status
 
 # The cost in series at SS of every spare kind in the flow's extraction, from the library at the
-# control units' reach (9.5 um, path OAM's in check_spares on run44), and its bar with the
+# control units' reach (9.9 um, path OAM's in check_spares on run47), and its bar with the
 # stage's setup margin and the gap that the trial's whole sign-off read on new wires (1.3 ps of
 # hold, in make eco_trial_pins on the trial from run44; setup read better there). The table
-# must equal flow/series_cost.txt, which this target wrote on run44 and which the stage and the
+# must equal flow/series_cost.txt, which this target wrote on run47 and which the stage and the
 # path check read, and must differ from a copy with one cost changed.
-SERIES_REACH := 9.5
+SERIES_REACH := 9.9
 SERIES_MARGIN := 10
 SERIES_GAP := 1.3
 series_cost: $(BUILD)/final/psw.def

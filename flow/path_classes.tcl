@@ -39,7 +39,7 @@ set control_margin 55.0
 # SERIES BAR
 # The costliest logic kind in series, with the stage's margin and sign-off's gap, from
 # flow/series_cost.txt. A control end under its bar needs a cheaper kind, a side input or a spare
-# flop, so each such end must be among those named for run44.
+# flop, so each such end must be among those named in the reference for the released layout.
 set series_bar 0
 set series_kind ""
 set channel [open flow/series_cost.txt]
@@ -324,13 +324,13 @@ foreach {check delay scene} {setup max slow hold min fast} {
   foreach line $under {
     set end [lindex $line end]
     if {$end ni $series_named} {
-      fail "control end $end at [format %+.1f [lindex $line 0]] ps is under the series bar and not named for run44"
+      fail "control end $end at [format %+.1f [lindex $line 0]] ps is under the series bar and not named in the reference"
       incr unnamed
     }
   }
   if {$unnamed == 0} {
     emit "PASS [llength $under] control ends under the series bar of [format %.1f $series_bar] ps in mode $mode,\
-      all among the [llength $series_named] named for run44"
+      all among the [llength $series_named] named in the reference"
   }
 
   emit "\nSetup margin of the control classes at scene $scene\n"
