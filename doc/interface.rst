@@ -597,7 +597,7 @@ The state of a client, as read through STATE_LOW and STATE_HIGH:
      - tick and window phase last counted
 
 A restart clears acc, armed, timer and errors and keeps sd, sf and the APS word.
-A state access to a client that has no slot on a port whose every slot belongs to another client and carries no idle block, or where a realignment skips the client's visit, ends with ERROR after one round, 25 core cycles after it reaches the core. So does one where the only idle blocks belong to clients that have already given visits over three ticks to accesses (the plan, section Software access to client state).
+A state access to a client that has no slot on a port whose every slot belongs to another client and carries no idle block, or where a realignment skips the client's visit, ends with ERROR after one round, 25 core cycles after it reaches the core.
 
 Protection engine
 ~~~~~~~~~~~~~~~~~

@@ -391,7 +391,8 @@ Client state
 
 A round counter counts calendar rounds of 20 cycles (12.8 ns).
 A CV tick is 2^OAM_CV_TICK rounds and an SD window 2^OAM_SD_WINDOW rounds. Each client keeps, in flops beside the RAM, the phase of both that the last lookup of its slots saw, so a client counts every tick and window once, at its first visit after it, whatever its number of slots.
-A lookup whose visit goes to a software access keeps the tick and window boundaries that it saw as owed, up to three ticks and two windows, and the client's next visit counts them all.
+A lookup whose visit goes to a software access keeps the tick and window boundaries that it saw as owed, and the client's next visit counts them.
+Two accesses reach the core at least 25 core cycles apart (8 fabric cycles of the shortest data phase), so they never take two visits of one client in a row, and one owed boundary of each kind is enough.
 Where two or more windows have passed since the last visit, the last of them held no block of the client, so the window that this visit closes starts from zero errors.
 A restart drops what is owed. Bits 62 and 63 of the row hold the phases of the last visit.
 On each visit, in this order:
@@ -426,10 +427,10 @@ A state access waits at its port, with its fields in one register shared by all 
 
 * a visit of the client itself, where the access is applied first and the block after it,
 * a slot that has no client,
-* a slot carrying an idle block, whose own client then skips that visit. An idle block is a visit like any other, which counts the tick and window boundaries and updates sf, and a visit skipped for an access leaves those boundaries to the client's next visit. A client that already owes three ticks keeps a visit that would owe a fourth, so that its count stays exact and SF is raised while software polls.
+* a slot carrying an idle block, whose own client then skips that visit. An idle block is a visit like any other, which counts the tick and window boundaries and updates sf, and a visit skipped for an access leaves those boundaries to the client's next visit.
 
 A read returns the row as written by that visit. A write sets the period and, with bit 31, restarts the monitor.
-If no such visit comes within one round, the access ends with ERROR. This happens only for a client without slots on a port whose slots all belong to other clients and carry no idle block, or whose idle blocks belong to clients that owe three ticks, or where a realignment skips the client's visit.
+If no such visit comes within one round, the access ends with ERROR. This happens only for a client without slots on a port whose slots all belong to other clients and carry no idle block, or where a realignment skips the client's visit.
 
 Clear after reset
 ~~~~~~~~~~~~~~~~~
@@ -1599,10 +1600,37 @@ After every fabric reset the testbench starts two writes to OAM_SD_WINDOW whose 
      - IRQ_MASK after reset (0xF) and after writes of 0x1F, 0x10, 0xF and 0xB, ``ahb_irq`` with FAR_END enabled and masked in each of 8 phases, an engine failure under mask 0xB with a far-end fault, and the core reset, the fabric reset and both, with an access in the first cycle after each.
      - R21
      - passes
+   * - ``oam_polling``
+     - State reads of a client without slots taken at a one-slot client's idle blocks at OAM_CV_TICK 0, eight three rounds apart and forty back to back, the client's timer and SF against the rounds since its last CV block, SF onset under polling, SD windows of one round under polling, and a port that is never polled.
+     -
+     - passes
+   * - ``prot_oam_rate``
+     - APS and CV blocks of each marked slot over 48 multiframes at MF_LENGTH 1, 2 and 4 and CV_PERIOD 1, 2 and 3.
+     -
+     - passes
+   * - ``prot_oam_start``
+     - Marked slots whose first OAM block leaves at u + 0 to u + 6 of a multiframe start u, each getting one APS and one CV block for the multiframe that starts at u.
+     -
+     - passes
+   * - ``strobe_missing``
+     - IRQ_STATUS bit 1 with no strobe since power-up and with none after a core reset, and again one multiframe after each clear.
+     -
+     - passes
+   * - ``request_command``
+     - REQUEST_COMMAND after a core reset from a zero and from two random start states, and after REQUEST_WORD reads of other groups and words.
+     -
+     - passes
+   * - ``far_end_words``
+     - A group that sends its own SD-P, then nine far-end words that must be ignored (SD on member 0 among them) and ten that set ENG_EVENTS bit 1, FAR_END and ``ahb_irq``.
+     -
+     - passes
 
 The bench places an access on a chosen core edge from the pins alone: the crossing starts an access on the second rising edge of ``clk_fab`` after its address phase, and the interface gives the edge at which each unit's write takes effect.
 ``eng_events`` and ``far_end_irq`` fail on the RTL of release 1.2 (a write of 0x0, 0x2 or 0x4 in the cycle of a failed step leaves ENG_EVENTS bit 0 clear, IRQ_STATUS has no bit 4 and IRQ_MASK reads 0xF after a write of 0x1F). Nine planted faults on the new lines of 1.2.1 each fail at least one run (``tests/cases/release121_*.patch``, the fault list of the sign-off configuration).
 Two weaknesses remain. ``ahb_irq`` one core cycle late stays inside its window, and FAR_END set one edge late while its clear wins can't be told from the specified behaviour by single clear writes.
+
+The last six runs fail on the RTL of release 1.3 and pass on that of 1.4 (run record rtl_mend1). Seven planted faults, each putting back one of the seven faults of 1.3 that they cover, are in the fault list of the sign-off configuration (``tests/cases/release14_*.patch``).
+The two reset-crossing faults are covered by a testbench of their own (``tb/cross``, ``make cross``). It builds the reset controller, the AHB-Lite slave and the crossing as the top level wires them, and emulates the window of an asynchronously asserted reset copy by putting back, at the first clock edge after the pin falls, the flop that the window would leave behind (the request synchronizer or ``req_seen`` for a fabric reset, the slave's state or HRESP for a core reset). Its four window cases fail on the RTL of 1.3 (a core access with no AHB transfer, a read left in WAIT, and an OKAY with stale data), and they pass with six plain reset cases on 1.4.
 
 The first nine runs pass in Verilator (24 s together on a loaded machine, 20.6 s in sign-off, with 4.8 s for ``reset_fab`` and 5.5 s for ``protect``) and in the simulator, so no miss is listed.
 Runs ``reset_fab`` and ``workload`` also pass from 16 random start states in Verilator and 8 in the simulator, with no assertion failing.

@@ -70,7 +70,7 @@ module psw_oam_port
     logic [6:0]  row;
     logic        effect;
     logic        access;
-    logic [2:0]  cv_steps;    // tick boundaries to count
+    logic [1:0]  cv_steps;    // tick boundaries to count
     logic [1:0]  sd_windows;  // window boundaries, 2 for two or more
     logic        cv_phase;
     logic        sd_phase;
@@ -150,7 +150,6 @@ module psw_oam_port
   logic        op_expire;
   logic        op_expired;
   logic        op_restart_here;
-  logic        skip_ok;
 
   // TABLE LOOKUP (stage A)
   logic        slot_valid;
@@ -215,37 +214,37 @@ module psw_oam_port
   // The pending access takes the first visit of its own client, of a slot
   // without a client, or of an idle block. An idle block changes nothing
   // but the tick bookkeeping, which the client's next visit catches up.
-  assign op_here = op_pending & ~clear_active & (~entry_valid | entry_target | (is_idle & skip_ok));
+  assign op_here = op_pending & ~clear_active & (~entry_valid | entry_target | is_idle);
   assign visit_block = entry_valid & (~op_here | entry_target);
   assign op_expire = op_pending & ~op_here & op_last;
   assign op_restart_here = op_here & op_write & op_restart;
 
   // TICK BOOKKEEPING
   // Every lookup of a client's slot compares the shared phases with those of
-  // its last lookup. A lookup given to an access keeps the boundaries it saw
-  // as owed, and the client's next visit counts them. An access can take
-  // a client's visits in a row while software polls, so a client that owes
-  // three ticks keeps its visit at the next tick, which bounds the count and
-  // lets SF be raised under polling. A restart drops what was owed.
-  logic [CAL_SLOTS-1:0]      seen_cv;
-  logic [CAL_SLOTS-1:0]      seen_sd;
-  logic [CAL_SLOTS-1:0][1:0] owed_cv;
-  logic [CAL_SLOTS-1:0][1:0] owed_sd;
-  logic                      client_seen_cv;
-  logic                      client_seen_sd;
-  logic [1:0]                client_owed_cv;
-  logic [1:0]                client_owed_sd;
-  logic                      cv_step;
-  logic                      sd_step;
-  logic                      restart_target;
-  logic [2:0]                cv_count;
-  logic [1:0]                sd_count;
+  // its last lookup. A lookup given to an access keeps the boundaries that it
+  // saw as owed, and the client's next visit counts them. Accesses reach the
+  // core at least 25 cycles apart, so they never take two visits of one client
+  // in a row, and one owed boundary of each kind is enough. A restart drops
+  // what was owed.
+  logic [CLIENTS-1:0] seen_cv;
+  logic [CLIENTS-1:0] seen_sd;
+  logic [CLIENTS-1:0] owed_cv;
+  logic [CLIENTS-1:0] owed_sd;
+  logic               client_seen_cv;
+  logic               client_seen_sd;
+  logic               client_owed_cv;
+  logic               client_owed_sd;
+  logic               cv_step;
+  logic               sd_step;
+  logic               restart_target;
+  logic [1:0]         cv_count;
+  logic [1:0]         sd_count;
 
   always_comb begin
     client_seen_cv = 1'b0;
     client_seen_sd = 1'b0;
-    client_owed_cv = '0;
-    client_owed_sd = '0;
+    client_owed_cv = 1'b0;
+    client_owed_sd = 1'b0;
     for (int c = 0; c < CLIENTS; c++) begin
       if (entry_client == 5'(c)) begin
         client_seen_cv = seen_cv[c];
@@ -258,38 +257,27 @@ module psw_oam_port
 
   assign cv_step = client_seen_cv != cv_tick;
   assign sd_step = client_seen_sd != sd_tick;
-  assign skip_ok = ~(cv_step & (client_owed_cv == 2'd3));
   assign restart_target = op_restart_here & entry_target;
-
-  always_comb begin
-    cv_count = {1'b0, client_owed_cv} + {2'd0, cv_step};
-    sd_count = (client_owed_sd == 2'd0) ? {1'b0, sd_step} : 2'd2;
-    if (client_owed_sd == 2'd1 && !sd_step) begin
-      sd_count = 2'd1;
-    end
-    if (restart_target) begin
-      cv_count = {2'd0, cv_step};
-      sd_count = {1'b0, sd_step};
-    end
-  end
+  assign cv_count = {1'b0, cv_step} + {1'b0, client_owed_cv & ~restart_target};
+  assign sd_count = {1'b0, sd_step} + {1'b0, client_owed_sd & ~restart_target};
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLIENTS; c++) begin
       if (rst) begin
         seen_cv[c] <= 1'b0;
         seen_sd[c] <= 1'b0;
-        owed_cv[c] <= '0;
-        owed_sd[c] <= '0;
+        owed_cv[c] <= 1'b0;
+        owed_sd[c] <= 1'b0;
       end else if (entry_valid && entry_client == 5'(c)) begin
         seen_cv[c] <= cv_tick;
         seen_sd[c] <= sd_tick;
-        owed_cv[c] <= visit_block ? 2'd0 : cv_count[1:0];
-        owed_sd[c] <= visit_block ? 2'd0 : sd_count;
+        owed_cv[c] <= ~visit_block & (client_owed_cv | cv_step);
+        owed_sd[c] <= ~visit_block & (client_owed_sd | sd_step);
       end else if (op_restart_here && op_client == 5'(c)) begin
         seen_cv[c] <= cv_tick;
         seen_sd[c] <= sd_tick;
-        owed_cv[c] <= '0;
-        owed_sd[c] <= '0;
+        owed_cv[c] <= 1'b0;
+        owed_sd[c] <= 1'b0;
       end
     end
   end
@@ -460,7 +448,7 @@ module psw_oam_port
 
   always_comb begin
     c1_timer = restart_c1 ? 14'd0 : current_timer;
-    c1_timer_sum = {1'b0, c1_timer} + {12'd0, visit_c1.cv_steps};
+    c1_timer_sum = {1'b0, c1_timer} + {13'd0, visit_c1.cv_steps};
     if (visit_c1.effect && visit_c1.cv) begin
       c1_timer = '0;
     end else if (visit_c1.effect) begin
