@@ -169,3 +169,40 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/release121_core_irq_late.patch"
 fails = "bench"
+
+# RELEASE 1.4 FAULTS
+# Each puts back one fault of release 1.3 that a run of the bench covers.
+# ticks that a lookup given to an access saw are not counted at the client's next visit
+[[fault]]
+patch = "tests/cases/release14_oam_owed_lost.patch"
+fails = "bench"
+
+# a CV flag that waited behind an APS block does not go first, so MF_LENGTH 1 sends no CV block
+[[fault]]
+patch = "tests/cases/release14_cv_waits_behind_aps.patch"
+fails = "bench"
+
+# a multiframe start between the flag read and the clear loses its APS flag
+[[fault]]
+patch = "tests/cases/release14_start_lost_to_clear.patch"
+fails = "bench"
+
+# STROBE_MISSING waits for a first strobe after a core reset
+[[fault]]
+patch = "tests/cases/release14_strobe_missing_locked.patch"
+fails = "bench"
+
+# the REQUEST_COMMAND read-back keeps its power-up value through a core reset
+[[fault]]
+patch = "tests/cases/release14_command_reset_lost.patch"
+fails = "bench"
+
+# REQUEST_COMMAND reads back the fields that a REQUEST_WORD read loads
+[[fault]]
+patch = "tests/cases/release14_command_from_word_read.patch"
+fails = "bench"
+
+# the far end's SD on member 0 counts as an invalid word
+[[fault]]
+patch = "tests/cases/release14_far_end_sd_member0.patch"
+fails = "bench"
