@@ -137,12 +137,21 @@ proc register_mean {} {
   expr {$total / $count}
 }
 
+# A tree net over the slew aim whose driver is already at the largest size takes no memory
+# buffer, since a far memory on a long upper net can't be driven within the limit.
+set crowded {}
+proc crowded_net {net} {
+  set driver [driver_of $net]
+  if {$driver eq "" || [[$driver getMaster] getName] ne [lindex $::floor_sizes 0 end]} { return 0 }
+  expr {[net_slew [get_nets [$net getName]]] > $::slew_aim}
+}
+
 proc tree_nets {} {
   set tree {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || ![free_running $net]} continue
+    if {$net eq "NULL" || ![free_running $net] || [$net getName] in $::crowded} continue
     set time [arrival [get_pins [$inst getName]/Y]]
     if {$time eq ""} continue
     lassign [$inst getLocation] x y
@@ -209,7 +218,14 @@ proc memory_rounds {rounds} {
       lassign $entry inst buffer iterm time
       set target [expr {$register_mean - [dict get $internal_arrival [[$inst getMaster] getName]]}]
       set error [expr {[arrival [get_pins [$buffer getName]/Y]] - $target}]
-      if {abs($error) > 4.0 && $round % 2 == 0} {
+      set feeding [[$buffer findITerm A] getNet]
+      set moved [crowded_net $feeding]
+      if {$moved} {
+        lappend ::crowded [$feeding getName]
+        set tree [tree_nets]
+        puts "MEMORY round $round: [$buffer getName] leaves the crowded net [$feeding getName]"
+      }
+      if {(abs($error) > 4.0 && $round % 2 == 0) || $moved} {
         lassign [$iterm getAvgXY] found pin_x pin_y
         lassign [nearest_net $tree [expr {$time - $error}] $pin_x $pin_y] source time
         [$buffer findITerm A] disconnect
