@@ -1488,6 +1488,26 @@ The layout of 1.3 stays, because every control class holds +72.9 ps or more. The
 
 Still open in the layout of 1.3, for a later all-layer revision: the leaf balance's delay step (9.9 to 26.9 ps) against its 18 ps window, every memory clock buffer at BUFx24 with memories still up to 21 ps late, the core reset's recovery path through eight small repair cells, and sign-off's hold of +8.5 ps at a memory write address under the flow's 10 ps margin.
 
+Release 1.4
+-----------
+
+Release 1.4 is an all-layer revision of release 1.3 that mends nine faults found at the pins and in the reset crossings (run record rtl_mend1).
+The footprint of 1.2 stays, with the outline, die, core, rows, pins and memory places, and so do the spare islands and the release bars of 1.3.
+The function changes only where a fault was:
+
+* Path OAM counts every tick and window of a client whatever the state accesses, from the phases of each client's last lookup kept in flops (section Client state).
+* The protection-path OAM source sends a CV flag that waited behind an APS block first, and a multiframe start between a slot's flag read and its clear keeps its flag (section Protection-path OAM source).
+* STROBE_MISSING is set from the first multiframe start after a core reset, before any strobe (section Time base).
+* REQUEST_COMMAND reads back the last command from registers of its own, which the core reset clears and a REQUEST_WORD read does not load. ROW_COMMAND's group field is reset as well.
+* The far end's SD on member 0 is ignored (section Arbitration).
+* The reset copies that cross are asserted asynchronously and reach the crossing and the slave through one flop of their own domain (section Resets).
+
+The new flops take the synthesized cell area from 21,676 to 22,368 um2 (61.8% to 63.1% of the held core), most of it path OAM.
+Two changes to the layout came from the first runs of the mended RTL.
+The control margin of the flow goes from 25 to 40 ps and covers the clock input of every clock gate, since run46 left twelve control ends under the 86.7 ps series bar, datapath gate enables from +70.0 ps among them, which the margin did not reach.
+A memory clock buffer leaves a tree net that is over the slew aim with its driver at the largest size, since run48 at first hung three memories on one long upper net and read 62.1 ps at two buffer inputs after routing.
+The latency of 70 cycles and the throughput of eight blocks a cycle are unchanged.
+
 Test
 ----
 
