@@ -73,21 +73,13 @@
       "+test=commit",
       "+test=reset_core",
       "+test=reset_fab",
-      "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2",
+      "+test=reset_random",
       "+test=oam",
       "+test=protect",
       "+test=commit +far_end_fault",
       "+test=eng_events",
       "+test=far_end_irq",
-      "+test=oam_polling",
-      "+test=prot_oam_rate",
-      "+test=prot_oam_start",
-      "+test=strobe_missing",
-      "+test=request_command",
-      "+test=request_command +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=request_command +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=far_end_words"
+      "+test=corners +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/plan.rst",

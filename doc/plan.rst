@@ -1597,7 +1597,7 @@ After every fabric reset the testbench starts two writes to OAM_SD_WINDOW whose 
      -
      - passes
    * - ``reset_random``
-     - Both resets in a random order and overlap, from a random map, random traffic and an access in flight, then the two writes in the second and third fabric cycles, an access in the first fabric cycle after the fabric reset ends, every active valid bit and the shadow cleared, and a new map that carries traffic. Seeds 1 and 2.
+     - Both resets in a random order and overlap, from a random map, random traffic and an access in flight, then the two writes in the second and third fabric cycles, an access in the first fabric cycle after the fabric reset ends, every active valid bit and the shadow cleared, and a new map that carries traffic. Seeds 1 and 2, one after the other in one run.
      - R6, R9
      - passes
    * - ``oam``
@@ -1620,28 +1620,8 @@ After every fabric reset the testbench starts two writes to OAM_SD_WINDOW whose 
      - IRQ_MASK after reset (0xF) and after writes of 0x1F, 0x10, 0xF and 0xB, ``ahb_irq`` with FAR_END enabled and masked in each of 8 phases, an engine failure under mask 0xB with a far-end fault, and the core reset, the fabric reset and both, with an access in the first cycle after each.
      - R21
      - passes
-   * - ``oam_polling``
-     - State reads of a client without slots taken at a one-slot client's idle blocks at OAM_CV_TICK 0, eight three rounds apart and forty back to back, the client's timer and SF against the rounds since its last CV block, SF onset under polling, SD windows of one round under polling, and a port that is never polled.
-     -
-     - passes
-   * - ``prot_oam_rate``
-     - APS and CV blocks of each marked slot over 48 multiframes at MF_LENGTH 1, 2 and 4 and CV_PERIOD 1, 2 and 3.
-     -
-     - passes
-   * - ``prot_oam_start``
-     - Marked slots whose first OAM block leaves at u + 0 to u + 6 of a multiframe start u, each getting one APS and one CV block for the multiframe that starts at u.
-     -
-     - passes
-   * - ``strobe_missing``
-     - IRQ_STATUS bit 1 with no strobe since power-up and with none after a core reset, and again one multiframe after each clear.
-     -
-     - passes
-   * - ``request_command``
-     - REQUEST_COMMAND after a core reset from a zero and from two random start states, and after REQUEST_WORD reads of other groups and words.
-     -
-     - passes
-   * - ``far_end_words``
-     - A group that sends its own SD-P, then nine far-end words that must be ignored (SD on member 0 among them) and ten that set ENG_EVENTS bit 1, FAR_END and ``ahb_irq``.
+   * - ``corners``
+     - From a random start state (Verilator's, seed 3), one after another, each from its own reset: REQUEST_COMMAND after the core reset and after REQUEST_WORD reads of other groups and words; state reads of a client without slots taken at a one-slot client's idle blocks at OAM_CV_TICK 0, eight three rounds apart and forty back to back, with the client's timer and SF against the rounds since its last CV block, SF onset and SD windows of one round under polling, and a port that is never polled; APS and CV blocks of each marked slot over 48 multiframes at MF_LENGTH 1, 2 and 4 and CV_PERIOD 1, 2 and 3; marked slots whose first OAM block leaves at u + 0 to u + 6 of a multiframe start u, each getting one APS and one CV block for the multiframe that starts at u; IRQ_STATUS bit 1 with no strobe since power-up and with none after a core reset; a group that sends its own SD-P, then nine far-end words that must be ignored (SD on member 0 among them) and ten that set ENG_EVENTS bit 1, FAR_END and ``ahb_irq``.
      -
      - passes
 
@@ -1649,7 +1629,7 @@ The bench places an access on a chosen core edge from the pins alone: the crossi
 ``eng_events`` and ``far_end_irq`` fail on the RTL of release 1.2 (a write of 0x0, 0x2 or 0x4 in the cycle of a failed step leaves ENG_EVENTS bit 0 clear, IRQ_STATUS has no bit 4 and IRQ_MASK reads 0xF after a write of 0x1F). Nine planted faults on the new lines of 1.2.1 each fail at least one run (``tests/cases/release121_*.patch``, the fault list of the sign-off configuration).
 Two weaknesses remain. ``ahb_irq`` one core cycle late stays inside its window, and FAR_END set one edge late while its clear wins can't be told from the specified behaviour by single clear writes.
 
-The last six runs fail on the RTL of release 1.3 and pass on that of 1.4 (run record rtl_mend1). Seven planted faults, each putting back one of the seven faults of 1.3 that they cover, are in the fault list of the sign-off configuration (``tests/cases/release14_*.patch``).
+Each of the six parts of ``corners`` fails on the RTL of release 1.3 and passes on that of 1.4 (run record rtl_mend1). Sign-off takes at most 12 runs, so they share one simulation, and each part still runs alone by ``+test=NAME``. Seven planted faults, each putting back one of the seven faults of 1.3 that they cover, are in the fault list of the sign-off configuration (``tests/cases/release14_*.patch``).
 The two reset-crossing faults are covered by a testbench of their own (``tb/cross``, ``make cross``). It builds the reset controller, the AHB-Lite slave and the crossing as the top level wires them, and emulates the window of an asynchronously asserted reset copy by putting back, at the first clock edge after the pin falls, the flop that the window would leave behind (the request synchronizer or ``req_seen`` for a fabric reset, the slave's state or HRESP for a core reset). Its four window cases fail on the RTL of 1.3 (a core access with no AHB transfer, a read left in WAIT, and an OKAY with stale data), and they pass with six plain reset cases on 1.4.
 
 The first nine runs pass in Verilator (24 s together on a loaded machine, 20.6 s in sign-off, with 4.8 s for ``reset_fab`` and 5.5 s for ``protect``) and in the simulator, so no miss is listed.

@@ -151,11 +151,19 @@ module psw_tb;
   end
 
   // WATCHDOG
+  // A run of several tests restarts the limit at each test's start.
+  real watchdog_deadline;
+
+  task automatic watchdog_restart();
+    watchdog_deadline = $realtime + watchdog_ns;
+  endtask
 
   initial begin
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
       watchdog_ns = 400000.0;
-    #(watchdog_ns);
+    watchdog_deadline = watchdog_ns;
+    while ($realtime < watchdog_deadline)
+      #(watchdog_deadline - $realtime);
     $display("BENCH ERROR: watchdog expired at %0t in %s", $time, test_name);
     $display("BENCH FAIL");
     $finish;

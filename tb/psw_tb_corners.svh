@@ -486,3 +486,70 @@
         traffic_mode[2][s] = MODE_TAGGED;
     rounds(2);
   endtask
+
+
+  // CORNER RUN
+  // The tests above in one simulation, request_command first so that its
+  // core reset is the first one after a random power-up state. A bring-up
+  // resets the block but not the bench, so the bench's own state goes back
+  // to its start values before every later test.
+  string corner_order [$] = '{"request_command", "oam_polling", "prot_oam_rate", "prot_oam_start", "strobe_missing",
+                              "far_end_words"};
+
+  function automatic void bench_state_clear();
+    core_reset_bench();
+    for (int p = 0; p < PORTS; p++)
+      for (int s = 0; s < CAL_SLOTS; s++) begin
+        oam_client[p][s] = 0;
+        oam_reset_client(p, s);
+      end
+    bip_every = 0;
+    strobes_to_skip = 0;
+    strobe_extra = 0;
+    strobe_stuck = 0;
+    watch_on = 0;
+    measuring = 0;
+    for (int g = 0; g < 64; g++) begin
+      groups[g].count = 0;
+      groups[g].prot_slots = {};
+    end
+  endfunction
+
+  // +corners=NAME,NAME picks the tests and their order
+  function automatic void corner_pick();
+    string list, name;
+    if (!$value$plusargs("corners=%s", list))
+      return;
+    corner_order = {};
+    name = "";
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (name != "")
+          corner_order.push_back(name);
+        name = "";
+      end else
+        name = {name, string'(list[i])};
+  endfunction
+
+  task automatic test_corners();
+    int errors_before;
+    corner_pick();
+    foreach (corner_order[i]) begin
+      if (i > 0)
+        bench_state_clear();
+      watchdog_restart();
+      errors_before = errors + model.errors;
+      $display("BENCH %s: %s from cycle %0d", test_name, corner_order[i], cycle);
+      case (corner_order[i])
+        "request_command": test_request_command();
+        "oam_polling": test_oam_polling();
+        "prot_oam_rate": test_prot_oam_rate();
+        "prot_oam_start": test_prot_oam_start();
+        "strobe_missing": test_strobe_missing();
+        "far_end_words": test_far_end_words();
+        default: fail($sformatf("unknown corner test %s", corner_order[i]));
+      endcase
+      $display("BENCH %s: %s done at cycle %0d, %0d errors", test_name, corner_order[i], cycle,
+               errors + model.errors - errors_before);
+    end
+  endtask

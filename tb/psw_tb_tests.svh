@@ -1797,9 +1797,26 @@
 
   initial begin
     wait (test_start);
-    if (test_name == "reset_random") begin
+    if (test_name == "reset_random" && $test$plusargs("seed=")) begin
       void'($urandom(seed));
       test_reset_random();
+      test_done = 1;
+    end
+  end
+
+  // Without +seed, seeds 1 and 2 one after the other
+  initial begin
+    wait (test_start);
+    if (test_name == "reset_random" && !$test$plusargs("seed=")) begin
+      for (seed = 1; seed <= 2; seed++) begin
+        if (seed > 1)
+          bench_state_clear();
+        $display("BENCH %s: seed %0d from cycle %0d", test_name, seed, cycle);
+        watchdog_restart();
+        void'($urandom(seed));
+        test_reset_random();
+      end
+      seed = 2;
       test_done = 1;
     end
   end
@@ -1903,6 +1920,15 @@
     end
   end
 
+  initial begin
+    wait (test_start);
+    if (test_name == "corners") begin
+      void'($urandom(seed));
+      test_corners();
+      test_done = 1;
+    end
+  end
+
   task automatic run_test(string name);
     test_known = 0;
     test_known |= (name == "workload");
@@ -1921,6 +1947,7 @@
     test_known |= (name == "strobe_missing");
     test_known |= (name == "request_command");
     test_known |= (name == "far_end_words");
+    test_known |= (name == "corners");
     if (!test_known) begin
       fail($sformatf("unknown test %s", name));
       return;
