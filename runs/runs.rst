@@ -498,3 +498,33 @@ Area is the standard-cell area with the memories, from the placer.
      - 0
      - 36,807
      - series_cost1.rst (series costs, control ends under the bar); signoff17 (make signoff at 30a506b, SIGNOFF PASS, every own check PASS)
+   * - run46
+     - working checkout at 5853413, the first mend of the nine faults of 1.3 (two owed bits and an access guard in path OAM), control margin 25 ps
+     - final
+     - +48.1
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 37,639
+     - rtl_mend1.rst; sign-off slack alone +53.2 ps setup, +9.3 ps hold; 12 control ends under the series bar (maps +85.4, gate enable +70.0)
+   * - run47
+     - working checkout at 4b981af, the RTL of run46, control margin 40 ps on control registers and every clock gate
+     - final
+     - +51.2
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 37,853
+     - control classes +102.9 ps or more, no end under the series bar; sign-off slack and power alone +53.9 ps, hold +7.8 ps, 129.1 mW; not released, since the RTL changed again
+   * - run48
+     - working checkout at 711df54, RTL of 4c61bda (one owed boundary, no guard), control margin 40 ps, memory buffers off crowded tree nets; the first try from the same placement stopped in the ECO stage on five clock slews of up to 62.1 ps
+     - final
+     - +37.5
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 37,517
+     - rtl_mend1.rst; release 1.4 candidate, one control end 0.1 ps under the series bar

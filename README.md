@@ -71,12 +71,13 @@ Each earlier release is rebuilt by `make` in a clean clone of its commit with an
 
 The project needs the machine's `signoff` command for sign-off, and the tools named in tools/README.rst for synthesis, layout, simulation and equivalence.
 
-    make ci          # the test command: function checks, the layout from synthesis through detailed
-                     # routing with its checks, the final layout's checks, equivalence, series costs,
+    make ci          # the test command: function checks, the crossing's reset cases, the layout from
+                     # synthesis through detailed routing with its checks, the final layout's checks,
+                     # equivalence, series costs,
                      # paths by class with the series bar, the metal-only trial with the stage's
                      # refusal cases, early sign-off
     make             # the layout of the head RTL in build/psw, from synthesis to the final views
-    make signoff     # the whole sign-off run and our own checks: measurements, clock report, clock slew
+    make signoff     # the whole sign-off run and our own checks: the crossing's reset cases, measurements, clock report, clock slew
                      # at every tree pin, gating check, spare check, equivalence and its fault cases,
                      # scan flush, four-state reset, hand-off views, abstract check, footprint against
                      # 1.2, series costs, paths by class with the control classes' margin and the
@@ -92,6 +93,7 @@ The project needs the machine's `signoff` command for sign-off, and the tools na
     make views       # the hand-off folder: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF,
                      # both modes' SDC and a manifest against 1.2.1's views, with the read-back check
     tb/run.sh        # the testbench in Verilator
+    make cross       # the crossing testbench's reset cases (tb/cross), in Verilator
     make model       # the Murphi protocol models (outside CI)
 
 `build/` may be a link to a larger disk, with some 20 GB free for the copies that the sign-off run's fault checks make. Each stage keeps a hash of its inputs and reruns only when their content changes.
