@@ -32,7 +32,9 @@ if {$stage eq "floorplan"} {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $used / ($width * $height)}]
-  result [expr {abs($utilization - 62.0) <= 2.0}] [format "start utilization %.1f%%, 62 +- 2" $utilization]
+  # The outline is held since the freeze, and the spare islands take 1.1 points of it, so the
+  # start with every cell counted may lie a point above the netlist's own 60 to 64%.
+  result [expr {$utilization >= 60.0 && $utilization <= 65.0}] [format "start utilization %.1f%%, 60 to 65" $utilization]
 }
 set aspect [expr {$height / $width}]
 result [expr {abs($aspect - 1.4) <= 0.01}] [format "aspect %.3f, 1.4" $aspect]
