@@ -444,6 +444,7 @@ After a core reset, software brings the block up in this order:
 #. Wait for FAB_STATUS bit 0 to read 0. Core accesses end with ERROR until then.
 #. Wait for OAM_STATUS bit 0 and ENG_STATUS bit 0 to read 1, which shows that path OAM and the engine have cleared their memories. Until then client state and engine accesses end with ERROR.
 #. Load the client tables, the engine's rows, member map and ``PROT_SLOT``, enable the sweep, write the shadow maps under the hold and commit. The egress ports send idle blocks until that commit takes effect.
+#. Clear IRQ_STATUS bit 1 once the strobe is on time. Every multiframe start without its strobe sets it, from the first start after the core reset.
 
 Supply
 ------
@@ -523,6 +524,16 @@ Every other view is new, and the manifest of its hand-off folder names each view
 * Both modes' SDC now limit the transition on clock paths to 60 ps. The block meets it at every tree pin at SS, TT and FF (worst 49.7 ps at SS, run record clock_slew2), and the chip's tree should bring ``clk_core`` and ``clk_fab`` to the pins within it. From the constraints' BUFx4 driving cell the root pin reads 45.1 ps at SS.
 * Setup inside the block has at least +30 ps at SS at sign-off, and the control classes at least +55 ps in the flow's own extraction (run record paths3), so that a later metal-only fix in series on a control path still meets. The worst hold inside the block stays near the flow's 10 ps margin (+8.5 ps at FF in sign-off's extraction, into a memory's write address).
 * Every spare cell is free again, in the islands of 1.2.
+
+Release 1.4
+-----------
+
+Release 1.4 mends nine faults of 1.3 in the RTL and is laid out again from synthesis (run48, and the clean-clone CI run of 718c9b8 with the same final DEF). The outline, die, rows, pin shapes and memory places are those of 1.2 and 1.3.
+Its insertion at SS, TT and FF is 328.4, 262.0 and 225.5 ps and its skew with the memories' internal arrivals 46.1, 48.7 and 53.5 ps (make clock_report on run48), and the latency reports of the hand-off give the figures that the chip tree balances to.
+
+* FAB_STATUS bit 0 and the slave's view of the core reset follow the pin one ``clk_fab`` edge later than in 1.3, since the crossing now takes the core reset's copy through one fabric flop. A core access decoded in the fabric cycle after ``rst_core_n`` falls ends ERROR in 4 cycles.
+* A core reset usually sets IRQ_STATUS bit 1 (STROBE_MISSING), which software clears after bring-up.
+* Setup inside the block has at least +30 ps at SS at sign-off and the control classes at least +55 ps in the flow's own extraction, as in 1.3. The worst hold inside the block is +7.1 ps at FF in sign-off's extraction, into a memory's write data.
 
 Known limits
 ------------

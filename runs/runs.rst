@@ -528,3 +528,13 @@ Area is the standard-cell area with the memories, from the placer.
      - 0
      - 37,517
      - rtl_mend1.rst; release 1.4 candidate, one control end 0.1 ps under the series bar
+   * - run49
+     - clean clone of 718c9b8 with an empty HOME, .ci/run (CI, 4,971 s beside the sign-off of run48, at nice 10): final DEF equal to run48's
+     - final
+     - +37.5
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 37,517
+     - function checks (mutants 27 of 30 and 20 of 20, coverage 99.5% lines and 98.5% branches), crossing cases, the layout's checks, equivalence, series costs, paths, the metal-only trial and its refusal cases, early sign-off: all passed

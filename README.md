@@ -3,65 +3,63 @@
 Purine-PSW is one switching slice of a metro slicing switch: a flat ASAP7 block that cross-connects eight calendar-aligned 100G MTN sections by 5G slot, 800 Gb/s in all.
 It is a time-space-time switch with path OAM on every ingress client and a 1:N protection engine that bridges and selects clients by patching the connection maps.
 The core runs at 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C, and configuration is a 32-bit AHB-Lite slave on a 500 MHz fabric clock.
-The block holds 42 SRAM macros and about 118,000 cells at the planned 40 internal slots.
+The block holds 42 SRAM macros and about 122,000 cells at the planned 40 internal slots.
 
-![Routed layout of release 1.3 (run44): memory columns and clock tree, signal and supply wires hidden](runs/psw_layout.png)
+![Routed layout of release 1.4 (run48): memory columns and clock tree, signal and supply wires hidden](runs/psw_layout.png)
 
-This is **release 1.3**, and it is **signed off**. It is an all-layer revision of release 1.2.1 with the same function, outline, pins and memory places. The RTL of 1.2.1 is laid out again from synthesis with every spare cell free, with a setup margin that a later metal-only fix can spend, and with the clock tree held to a 60 ps transition limit (plan, section Release 1.3).
-From a clean clone with an empty build folder, `make` builds flow run run44 (its final DEF equals run43's, the run that the records of 1.3 read). `make signoff SIGNOFF_FLAGS=--record` judged it as signoff15 (SIGNOFF PASS, every own check PASS), and `make release` judged the same build folder at the release commit 3baf06d as signoff16. The record of 3baf06d in runs/signoff.csv is still the release's.
-After the release, the block's readiness for a metal-only fix was reworked without touching the layout (plan, section After the sign-off of 1.3, and the note Metal-only ECOs):
+This is **release 1.4**, and its whole sign-off run had not ended when this was written. It is an all-layer revision of release 1.3 that mends nine faults found at the pins and in the reset crossings, with the outline, pins and memory places of 1.2 and 1.3 (run record rtl_mend1, plan section Release 1.4, release note Purine-PSW release 1.4).
+Flow run run48 is the layout of 1.4. `make signoff SIGNOFF_FLAGS=--record` on it, at commit 40dd160 (the later commits change no input of the layout or of sign-off's checks, only the window of our floorplan check), is sign-off run signoff19: it was still running (its timing, power and IR parts had read the figures below from its own folder), so 1.4 is not yet signed off.
+CI: `.ci/run` from a clean clone of 718c9b8 with an empty HOME passed in 4,971 s beside that sign-off run (run49), with a final DEF equal to run48's.
 
-- A spare gate in series costs 41 to 75 ps at SS in the flow's extraction by kind, from the library at the islands' 9.5 um reach and checked against five terms routed on run44 (run record series_cost1, `make series_cost` and `make paths` at 660cbe6, and again in signoff17 at 30a506b). The series bar of the costliest logic kind, the LVT XOR2, is 86.7 ps: its cost, the stage's 10 ps margin and 1.3 ps of sign-off gap. On run44, 2 of 20,239 control ends are under it, the core reset synchronizer's recovery checks, which take no logic term. `make paths` fails on any other.
-- The metal-only stage refuses a change that leaves a touched path under 10 ps of setup, and its hold repair uses the measured costs. A fix's sign-off configuration sets a setup goal of +10 ps, with every locked limit, while the release keeps +30 ps.
-- The trial's configuration ran whole on the trial's database from run44 (run record eco_trial4). Its first whole run failed only the record check, since runs/signoff.csv had no row for it; the second, with `--record`, ended SIGNOFF PASS (29 passed, 5,752 s), and its rows are committed in 30a506b. At every pin of the trial, sign-off read setup 1.1 to 9.7 ps better than the flow and hold at most 1.3 ps worse.
-- CI: `.ci/run` from a clean clone of 6984565 with an empty HOME passed in 2,946 s, beside the trial's sign-off (run45). Its final DEF equals run44's, so `make` at that commit still gives the layout of 1.3. Later commits are documents and records only.
-- `make signoff` at 30a506b, on run45 and with the changed checks in it, ended SIGNOFF PASS with every own check PASS (signoff17, 5,994 s), its record check against the release's rows.
+- Path OAM now counts every tick and window of a client whatever the state accesses, a protection path at MF_LENGTH 1 sends CV blocks, a multiframe start next to a slot's clear keeps its flag, STROBE_MISSING no longer waits for a first strobe, REQUEST_COMMAND reads back the last command (0 after reset), and the far end's SD on member 0 is ignored. Each has a part of the run `corners` that fails on the RTL of 1.3, and a planted fault in the sign-off configuration.
+- The reset copies that cross the clock domains reach the crossing and the AHB-Lite slave through one flop of their own domain, so neither a fabric reset alone can replay an access nor a core reset alone leave HREADYOUT low. The crossing testbench (`make cross`, in CI) emulates the window of an asynchronous assertion and fails on 1.3.
+- The layout keeps a control margin of 40 ps, now on every clock gate's enable too, and a memory clock buffer leaves a tree net that is over the slew aim at its largest driver.
 
-The table comes from signoff16 and its own checks unless a row names another run (run records signoff15, signoff16, paths3, setup_trace2, clock_slew2, power3, eco_trial3, series_cost1 and eco_trial4, the runs table and the sign-off record, all in runs/).
-What changed is in the release note (Purine-PSW release 1.3), and what chip integration needs in the integration notes. Sign-off figures rest on the kit's typical-only memory views and are estimates where the memories take part.
+The table comes from signoff19 and from our own checks on run48 at the commits given (make measure, clock_slew, clock_report, paths, series_cost, check_gating, check_spares, equiv, scan_flush, four_state_reset, eco_trial, metal_eco_case), unless a row names another run.
+Sign-off figures rest on the kit's typical-only memory views and are estimates where the memories take part.
 
-| target | limit | 1.2.1 (signoff14, run40) | 1.3 (signoff16, run44) |
+| target | limit | 1.3 (signoff16, run44) | 1.4 (signoff19, run48) |
 |---|---|---|---|
-| workload power, typical corner | at most 130 mW | 123.4 mW (clock 26.4 mW) | 126.3 mW (clock 29.1 mW) |
-| setup, every mode and corner, extracted, 5% OCV | slack >= 0, and at least +30 ps at SS from 1.3 | +17.3 ps (func, SS) | +45.6 ps (func, SS), +70.2 ps (shift, SS) |
-| setup of the control classes, flow's extraction, SS | at least +55 ps from 1.3 | +25.2 ps (maps and commit, run record paths2) | +72.9 ps at worst (crossing; engine loop +92.5, maps and commit +90.4, gate enable +92.7) |
-| control ends under the series bar of the costliest spare (LVT XOR2 in series, 86.7 ps), flow's extraction, SS | only the ends named for run44 (ours, from 1.3) | not measured | 2 of 20,239, the core reset synchronizer's recovery checks (make paths on run44 at 660cbe6, run record series_cost1; signoff17) |
-| hold, every mode and corner, gating checks included | slack >= 0 | +8.7 ps (FF) | +8.5 ps (FF, into a memory write address) |
-| routing, DRC deck, LVS, slew, capacitance | clean | 0 router violations, DRC and LVS pass, electrical pass | 0 router violations, DRC and LVS pass, electrical pass |
-| clock transition at every tree pin, SS, TT and FF, both modes | at most 60 ps from 1.3 | 77.5 ps at SS at register clock pins, other pins not read (run record clock_slew1, on run39's tree, which run40 keeps) | 49.7 / 38.9 / 38.1 ps at SS / TT / FF, none over 60 (make clock_slew) |
-| static IR drop, 43.2 um bumps | at most 2% per rail | 1.12% (7.9 mV) | 1.22% (8.5 mV) |
-| die area, outline and pins, held since the freeze | at most 56,900 um2 | 55,973 um2 | 55,973 um2, outline, pins, rows and memory places equal to 1.2's (make footprint) |
-| clock insertion, flops and memory clock pins | at most 380 ps | 324.9 / 244.0 / 199.1 ps at SS / TT / FF | 322.3 / 241.8 / 198.4 ps |
-| skew, with the memories' stated internal arrivals | at most 60 ps | 51.7 / 47.5 / 45.1 ps | 46.3 / 45.7 / 47.3 ps |
-| clock gates, levels to their flops | at most one buffer level | at most 1 (2,151 gates) | at most 1 (1,864 gates) |
-| hold between memories and their flops | slack >= 0 | +13.4 ps (FF) | +10.1 ps (FF, into a 64x64) |
-| SLVT share | at most 25% of cells | 5.3% | 5.8% |
-| hold buffers | under 7% of cell area | 2.1% | 2.7% |
+| workload power, typical corner | at most 130 mW | 126.3 mW (clock 29.1 mW) | not read yet (run47, the same layout flow on the first mend: 129.1 mW) |
+| setup, every mode and corner, extracted, 5% OCV | slack >= 0, and at least +30 ps at SS from 1.3 | +45.6 ps (func, SS), +70.2 ps (shift, SS) | +45.2 ps (func, SS, at `u_oam.g_port[6].u_port.c2_limit[12]`), +148.3 ps (shift, SS), from signoff19's own timing |
+| setup of the control classes, flow's extraction, SS | at least +55 ps from 1.3 | +72.9 ps at worst (crossing; engine loop +92.5, maps and commit +90.4, gate enable +92.7) | +87.8 ps at worst (maps and commit; engine loop +94.7, crossing +93.1, gate enable +103.8) |
+| control ends under the series bar of the costliest spare (LVT XOR2 in series), flow's extraction, SS | only the ends named for the release's run (ours, from 1.3) | 2 of 20,239 under 86.7 ps, the core reset synchronizer's recovery checks | 1 of 20,195 under 87.9 ps, `u_maps.read_word[15]` at +87.8 ps, named in runs/series_ends_run48.txt |
+| hold, every mode and corner, gating checks included | slack >= 0 | +8.5 ps (FF, into a memory write address) | +7.1 ps (FF, into a memory write data pin), from signoff19's own timing |
+| routing, DRC deck, LVS, slew, capacitance | clean | 0 router violations, DRC and LVS pass, electrical pass | 0 router violations; DRC, LVS and electrical checks of signoff19 not read yet |
+| clock transition at every tree pin, SS, TT and FF, both modes | at most 60 ps from 1.3 | 49.7 / 38.9 / 38.1 ps | 50.9 / 44.2 / 43.1 ps at SS / TT / FF, none over 60 (make clock_slew) |
+| static IR drop, 43.2 um bumps | at most 2% per rail | 1.22% (8.5 mV) | 1.29% (9.0 mV, VDD), from signoff19's own IR run |
+| die area, outline and pins, held since the freeze | at most 56,900 um2 | 55,973 um2, equal to 1.2's (make footprint) | 55,973 um2, the floorplan of 1.3 (make footprint not run on 1.4) |
+| clock insertion, flops and memory clock pins | at most 380 ps | 322.3 / 241.8 / 198.4 ps | 328.4 / 262.0 / 225.5 ps at SS / TT / FF |
+| skew, with the memories' stated internal arrivals | at most 60 ps | 46.3 / 45.7 / 47.3 ps | 46.1 / 48.7 / 53.5 ps |
+| clock gates, levels to their flops | at most one buffer level | at most 1 (1,864 gates) | at most 1 (1,806 gates) |
+| SLVT share | at most 25% of cells | 5.8% | 5.6% |
+| hold buffers | under 7% of cell area | 2.7% | 2.8% |
 | scan shift through every chain | every chain as traced | 17 of 17 | 17 of 17 |
 | control outputs after reset, four-state | none unknown | none unknown | none unknown |
-| timing abstract against the flat block, SS and FF | within 5 ps (ours) | 2.5 ps | 2.8 ps |
-| equivalence of the final netlist | proved | proved against the head RTL, in two steps | proved, in two steps |
+| equivalence of the final netlist | proved | proved, in two steps | proved, in two steps (make equiv on run48) |
 | throughput | 8 blocks per cycle | 8.000 | 8.000 |
 | client latency, pin to pin | at most 92 cycles, unchanged | 70 | 70 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 (the same three survivors) |
-| coverage | 90% of lines and branches | 99.0% lines, 97.7% branches | 99.0% lines, 97.7% branches |
-| spare cells free | all, from 1.3 | 4,467 of 4,494 | 4,494 |
-| spare reach, control units / elsewhere | 10 um / 20 um | 9.8 um / 10.5 um | 9.5 um / 9.8 um |
-| cells | about 81,000 (estimate), at most 162,000 | 145,854 placed (the head RTL synthesizes to 118,399) | 118,399 synthesized, 150,392 placed |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 (the same three survivors; CI run run49) |
+| coverage | 90% of lines and branches | 99.0% lines, 97.7% branches | 99.5% lines, 98.5% branches (CI run run49) |
+| spare cells free | all, from 1.3 | 4,494 | 4,494 |
+| spare reach, control units / elsewhere | 10 um / 20 um | 9.5 um / 9.8 um | 9.9 um / 10.5 um |
+| cells | about 81,000 (estimate), at most 162,000 | 118,399 synthesized, 150,392 placed | 122,470 synthesized, 154,842 placed |
+| start utilization of the held core | 60 to 65% with spares and taps (ours) | 63.6% | 64.8% (the netlist alone 63.1%) |
 
 What is closed and what is open:
 
-- Closed: setup +45.6 ps at SS against the goal of +30 ps (path OAM's port 4 path that set 1.2.1's margin went from +12.1 to +88.4 ps, run record setup_trace2), the control classes at +72.9 ps or more against +55 ps in the flow's extraction, no clock tree pin over 60 ps at any corner or mode, and every target of 1.2.1 held, at 2.9 mW more power (2.7 mW of it in the clock).
-- The metal-only trial on the database of 1.3 (run records eco_trial3 and eco_trial4) met: a spare XOR2 in series on the engine's `event_data[7]` left +36.1 ps in the flow and +45.9 ps at sign-off, and the stage mended the new register's hold miss on its own branch. The XOR2 cost 66.7 ps, more than the 50 ps that the +55 ps margin was set for. The series bar above replaces that assumption. The hold miss was only 0.3 ps deep.
-- Open in the series costs: the model is checked against two XOR2 and three buffer terms only, and reads the XOR2s 7 ps low, which is added to every kind. An SLVT spare can lie further than the 9.5 um reach, and a driver weaker than the two measured ones would cost more (run record series_cost1).
-- Open in the tree: the leaf balance's delay step (a BUFx3, 9.9 to 26.9 ps) is not always smaller than its 18 ps window, so the balance has not settled after six rounds, and all 42 memory clock buffers end at BUFx24 with some memories still up to 21 ps later than their aim, which sets the skew (46.3 ps, against 36.3 ps for the registers alone, run record clock_slew2).
-- Sign-off's hold at FF, +8.5 ps into a memory write address, lies under the flow's 10 ps repair margin, and shift-mode setup fell from +144.0 to +70.2 ps on the core reset's recovery path, which repair buffered with eight small cells (run record paths3).
-- As in earlier releases, the kit's memory views are typical only, the timing models can't carry the reset pins' release bound, and three mutants survive with written reasons. Two bench weaknesses are listed in the plan (section Verification).
+- Closed: the nine faults, each with a run that fails on 1.3 and passes on 1.4, and every timing target of 1.3 held in the flow and in sign-off's own timing of run48 (setup +45.2 ps at SS against +30 ps, control classes +87.8 ps or more against +55 ps).
+- Open: the whole sign-off run of 1.4 (signoff19) had not ended, so its verdict, the power figure, the DRC, LVS, crossing and record checks and the views, abstract and footprint checks are not read here. The record rows of runs/signoff.csv are still those of 1.3.
+- The metal-only trial on run48 (make eco_trial): the spare XOR2 in series on the engine's `event_data[7]` leaves +69.6 ps from +129.9 ps, needs no hold repair, and its equivalence, spare, gating and clock checks pass. Its own sign-off configuration was not run whole on 1.4.
+- Where the result differs from the fault reports (run record rtl_mend1): at MF_LENGTH 1 a marked slot has one visit a multiframe, so at CV_PERIOD 1 its APS and CV blocks alternate (one CV block every two multiframes); a slot whose first OAM block leaves at u + 0 to u + 4 sends APS, CV, APS rather than APS, APS, CV; a read decoded in the fabric cycle after `rst_core_n` falls ends ERROR in 4 cycles.
+- The crossing testbench puts back four flops by hand at the first edge, since a zero-delay simulation can't open the window itself.
+- Still open from 1.3: the leaf balance's delay step against its window, memory clock buffers at their largest size with the memories setting the skew (53.5 ps at FF), hold at FF under the flow's 10 ps margin at sign-off, typical-only memory views, the reset bound outside the timing models, three mutant survivors and two bench weaknesses (plan, section Verification).
 
 Each earlier release is rebuilt by `make` in a clean clone of its commit with an empty build folder, and judged by `make signoff`, or by `make release` with the release bars that its sign-off run used. Each commit's record in runs/signoff.csv is its own.
 
 | release | commit | flow run | sign-off run |
 |---|---|---|---|
+| 1.3 | 3baf06d | run44 | signoff16 |
 | 1.2.1 | 338ee4f | run40 | signoff14 |
 | 1.2 | 7caafe1 | run39 | signoff12 |
 | 1.1 | 77f8817 | run30 | signoff9 |
