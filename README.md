@@ -65,6 +65,8 @@ Each earlier release is rebuilt by `make` in a clean clone of its commit with an
 | 1.1 | 77f8817 | run30 | signoff9 |
 | 1.0 | 964d72a | run19 | signoff7 |
 
+The metal-only change of 1.2.1 (eco/release_1.2.1) stays in the tree, outside the build and CI. It runs at its release commit 338ee4f, on the base that commit builds from 7caafe1.
+
 ## Building and testing
 
 The project needs the machine's `signoff` command for sign-off, and the tools named in tools/README.rst for synthesis, layout, simulation and equivalence.
