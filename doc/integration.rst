@@ -528,7 +528,7 @@ Every other view is new, and the manifest of its hand-off folder names each view
 Release 1.4
 -----------
 
-Release 1.4 mends nine faults of 1.3 in the RTL and is laid out again from synthesis (run48, and the clean-clone CI run of 718c9b8 with the same final DEF). The outline, die, rows, pin shapes and memory places are those of 1.2 and 1.3.
+Release 1.4 mends nine faults of 1.3 in the RTL and is laid out again from synthesis (run48, and the clean-clone CI run of 718c9b8 with the same final DEF). It is not signed off (run record signoff19), and its views are not handed off; release 1.3 stays the one to integrate. The outline, die, rows, pin shapes and memory places are those of 1.2 and 1.3.
 Its insertion at SS, TT and FF is 328.4, 262.0 and 225.5 ps and its skew with the memories' internal arrivals 46.1, 48.7 and 53.5 ps (make clock_report on run48), and the latency reports of the hand-off give the figures that the chip tree balances to.
 
 * FAB_STATUS bit 0 and the slave's view of the core reset follow the pin one ``clk_fab`` edge later than in 1.3, since the crossing now takes the core reset's copy through one fabric flop. A core access decoded in the fabric cycle after ``rst_core_n`` falls ends ERROR in 4 cycles.

@@ -1629,7 +1629,8 @@ The bench places an access on a chosen core edge from the pins alone: the crossi
 ``eng_events`` and ``far_end_irq`` fail on the RTL of release 1.2 (a write of 0x0, 0x2 or 0x4 in the cycle of a failed step leaves ENG_EVENTS bit 0 clear, IRQ_STATUS has no bit 4 and IRQ_MASK reads 0xF after a write of 0x1F). Nine planted faults on the new lines of 1.2.1 each fail at least one run (``tests/cases/release121_*.patch``, the fault list of the sign-off configuration).
 Two weaknesses remain. ``ahb_irq`` one core cycle late stays inside its window, and FAR_END set one edge late while its clear wins can't be told from the specified behaviour by single clear writes.
 
-Each of the six parts of ``corners`` fails on the RTL of release 1.3 and passes on that of 1.4 (run record rtl_mend1). Sign-off takes at most 12 runs, so they share one simulation, and each part still runs alone by ``+test=NAME``. Seven planted faults, each putting back one of the seven faults of 1.3 that they cover, are in the fault list of the sign-off configuration (``tests/cases/release14_*.patch``).
+Each of the six parts of ``corners`` fails on the RTL of release 1.3 and passes on that of 1.4 (run record rtl_mend1).
+One miss is listed: sign-off's gate-level runs of ``reset_core`` on the synthesized and final netlists of 1.4 fail from a random start state (seed 3) and from all ones, where a read cut by a core reset at its eighth fabric cycle ends OKAY with data 0 (run record signoff19). The run passes from a zero start in RTL and at gate level, and the cause is not yet traced. Sign-off takes at most 12 runs, so they share one simulation, and each part still runs alone by ``+test=NAME``. Seven planted faults, each putting back one of the seven faults of 1.3 that they cover, are in the fault list of the sign-off configuration (``tests/cases/release14_*.patch``).
 The two reset-crossing faults are covered by a testbench of their own (``tb/cross``, ``make cross``). It builds the reset controller, the AHB-Lite slave and the crossing as the top level wires them, and emulates the window of an asynchronously asserted reset copy by putting back, at the first clock edge after the pin falls, the flop that the window would leave behind (the request synchronizer or ``req_seen`` for a fabric reset, the slave's state or HRESP for a core reset). Its four window cases fail on the RTL of 1.3 (a core access with no AHB transfer, a read left in WAIT, and an OKAY with stale data), and they pass with six plain reset cases on 1.4.
 
 The first nine runs pass in Verilator (24 s together on a loaded machine, 20.6 s in sign-off, with 4.8 s for ``reset_fab`` and 5.5 s for ``protect``) and in the simulator, so no miss is listed.

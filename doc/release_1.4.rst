@@ -4,7 +4,7 @@ Purine-PSW release 1.4
 Release 1.4 is an all-layer revision of release 1.3 that mends nine faults found at the pins and in the reset crossings.
 The ports, registers, outline, pins and memory places are those of 1.3, and the function differs only where a fault was (run record rtl_mend1, plan section Release 1.4).
 The layout is built again from synthesis, with every spare cell free.
-Flow run run48 is the release's layout. ``make signoff SIGNOFF_FLAGS=--record`` on it at commit 40dd160 is signoff19, which had not ended when this note was written. A clean clone of 718c9b8 builds the same final DEF (run49).
+Flow run run48 is the release's layout. ``make signoff SIGNOFF_FLAGS=--record`` on it at commit 40dd160 is signoff19, which ended SIGNOFF FAIL on power (130.23 mW against 130), on an unbuffered input port and on one gate-level run from non-zero start states, so 1.4 is not signed off (run record signoff19). A clean clone of 718c9b8 builds the same final DEF (run49).
 
 What changed
 ------------
@@ -28,7 +28,7 @@ Software written for 1.3 should clear IRQ_STATUS bit 1 after a core reset before
      - 1.4 (signoff19, run48)
    * - workload power (mW)
      - 126.3
-     - not read (signoff19 had not ended; run47 read 129.1)
+     - 130.23, over the goal of 130
    * - setup, SS, func and shift (ps)
      - +45.6, +70.2
      - +45.2, +148.3 (signoff19's own timing)
@@ -69,7 +69,7 @@ Software written for 1.3 should clear IRQ_STATUS bit 1 after a core reset before
 Open
 ----
 
-* The whole sign-off run of 1.4 (signoff19) had not ended when this note was written, so its verdict, power, DRC, LVS, crossing and record checks are not read here, and runs/signoff.csv keeps the record of 1.3.
+* Sign-off fails on three checks (run record signoff19): power 0.23 mW over the goal, ``mf_strobe`` with no input buffer, and gate-level ``reset_core`` from a random start state and from all ones, where a read cut by a core reset ends OKAY with data 0. runs/signoff.csv keeps the record of 1.3.
 * One control end, ``u_maps.read_word[15]``, lies 0.1 ps under the LVT XOR2's series bar. A fix there takes any other kind.
 * Sign-off's hold at FF is +7.1 ps into a memory write data pin, under the flow's 10 ps margin, and rests on the memories' typical-only view. The skew at FF, 53.5 ps, is set by memories that arrive late.
 * The crossing testbench emulates the window of an asynchronous assertion at four flops by hand. A zero-delay simulation can't open it.

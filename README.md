@@ -7,8 +7,8 @@ The block holds 42 SRAM macros and about 122,000 cells at the planned 40 interna
 
 ![Routed layout of release 1.4 (run48): memory columns and clock tree, signal and supply wires hidden](runs/psw_layout.png)
 
-This is **release 1.4**, and its whole sign-off run had not ended when this was written. It is an all-layer revision of release 1.3 that mends nine faults found at the pins and in the reset crossings, with the outline, pins and memory places of 1.2 and 1.3 (run record rtl_mend1, plan section Release 1.4, release note Purine-PSW release 1.4).
-Flow run run48 is the layout of 1.4. `make signoff SIGNOFF_FLAGS=--record` on it, at commit 40dd160 (the later commits change no input of the layout or of sign-off's checks, only the window of our floorplan check), is sign-off run signoff19: it was still running (its timing, power and IR parts had read the figures below from its own folder), so 1.4 is not yet signed off.
+This is **release 1.4**, and it is **not signed off**: its whole sign-off run ended SIGNOFF FAIL on three checks. It is an all-layer revision of release 1.3 that mends nine faults found at the pins and in the reset crossings, with the outline, pins and memory places of 1.2 and 1.3 (run record rtl_mend1, plan section Release 1.4, release note Purine-PSW release 1.4).
+Flow run run48 is the layout of 1.4. `make signoff SIGNOFF_FLAGS=--record` on it, at commit 40dd160 (the later commits change no input of the layout or of sign-off's checks, only the window of our floorplan check), is sign-off run signoff19: SIGNOFF FAIL in 10,315 s, with 26 checks passed and gatesim, electrical and goals failed (run record signoff19). Release 1.3 (3baf06d) stays the signed-off release.
 CI: `.ci/run` from a clean clone of 718c9b8 with an empty HOME passed in 4,971 s beside that sign-off run (run49), with a final DEF equal to run48's.
 
 - Path OAM now counts every tick and window of a client whatever the state accesses, a protection path at MF_LENGTH 1 sends CV blocks, a multiframe start next to a slot's clear keeps its flag, STROBE_MISSING no longer waits for a first strobe, REQUEST_COMMAND reads back the last command (0 after reset), and the far end's SD on member 0 is ignored. Each has a part of the run `corners` that fails on the RTL of 1.3, and a planted fault in the sign-off configuration.
@@ -20,14 +20,14 @@ Sign-off figures rest on the kit's typical-only memory views and are estimates w
 
 | target | limit | 1.3 (signoff16, run44) | 1.4 (signoff19, run48) |
 |---|---|---|---|
-| workload power, typical corner | at most 130 mW | 126.3 mW (clock 29.1 mW) | not read yet (run47, the same layout flow on the first mend: 129.1 mW) |
-| setup, every mode and corner, extracted, 5% OCV | slack >= 0, and at least +30 ps at SS from 1.3 | +45.6 ps (func, SS), +70.2 ps (shift, SS) | +45.2 ps (func, SS, at `u_oam.g_port[6].u_port.c2_limit[12]`), +148.3 ps (shift, SS), from signoff19's own timing |
+| workload power, typical corner | at most 130 mW | 126.3 mW (clock 29.1 mW) | **130.2 mW, over the goal** (clock 31.2 mW) |
+| setup, every mode and corner, extracted, 5% OCV | slack >= 0, and at least +30 ps at SS from 1.3 | +45.6 ps (func, SS), +70.2 ps (shift, SS) | +45.2 ps (func, SS, at `u_oam.g_port[6].u_port.c2_limit[12]`), +148.3 ps (shift, SS) |
 | setup of the control classes, flow's extraction, SS | at least +55 ps from 1.3 | +72.9 ps at worst (crossing; engine loop +92.5, maps and commit +90.4, gate enable +92.7) | +87.8 ps at worst (maps and commit; engine loop +94.7, crossing +93.1, gate enable +103.8) |
 | control ends under the series bar of the costliest spare (LVT XOR2 in series), flow's extraction, SS | only the ends named for the release's run (ours, from 1.3) | 2 of 20,239 under 86.7 ps, the core reset synchronizer's recovery checks | 1 of 20,195 under 87.9 ps, `u_maps.read_word[15]` at +87.8 ps, named in runs/series_ends_run48.txt |
-| hold, every mode and corner, gating checks included | slack >= 0 | +8.5 ps (FF, into a memory write address) | +7.1 ps (FF, into a memory write data pin), from signoff19's own timing |
-| routing, DRC deck, LVS, slew, capacitance | clean | 0 router violations, DRC and LVS pass, electrical pass | 0 router violations; DRC, LVS and electrical checks of signoff19 not read yet |
+| hold, every mode and corner, gating checks included | slack >= 0 | +8.5 ps (FF, into a memory write address) | +7.1 ps (FF, into a memory write data pin) |
+| routing, DRC deck, LVS, slew, capacitance | clean | 0 router violations, DRC and LVS pass, electrical pass | 0 router violations, DRC and LVS pass; **electrical fails**: `mf_strobe` meets logic with no input buffer |
 | clock transition at every tree pin, SS, TT and FF, both modes | at most 60 ps from 1.3 | 49.7 / 38.9 / 38.1 ps | 50.9 / 44.2 / 43.1 ps at SS / TT / FF, none over 60 (make clock_slew) |
-| static IR drop, 43.2 um bumps | at most 2% per rail | 1.22% (8.5 mV) | 1.29% (9.0 mV, VDD), from signoff19's own IR run |
+| static IR drop, 43.2 um bumps | at most 2% per rail | 1.22% (8.5 mV) | 1.29% (9.0 mV) |
 | die area, outline and pins, held since the freeze | at most 56,900 um2 | 55,973 um2, equal to 1.2's (make footprint) | 55,973 um2, the floorplan of 1.3 (make footprint not run on 1.4) |
 | clock insertion, flops and memory clock pins | at most 380 ps | 322.3 / 241.8 / 198.4 ps | 328.4 / 262.0 / 225.5 ps at SS / TT / FF |
 | skew, with the memories' stated internal arrivals | at most 60 ps | 46.3 / 45.7 / 47.3 ps | 46.1 / 48.7 / 53.5 ps |
@@ -48,8 +48,8 @@ Sign-off figures rest on the kit's typical-only memory views and are estimates w
 
 What is closed and what is open:
 
-- Closed: the nine faults, each with a run that fails on 1.3 and passes on 1.4, and every timing target of 1.3 held in the flow and in sign-off's own timing of run48 (setup +45.2 ps at SS against +30 ps, control classes +87.8 ps or more against +55 ps).
-- Open: the whole sign-off run of 1.4 (signoff19) had not ended, so its verdict, the power figure, the DRC, LVS, crossing and record checks and the views, abstract and footprint checks are not read here. The record rows of runs/signoff.csv are still those of 1.3.
+- Closed: the nine faults, each with a run that fails on 1.3 and passes on 1.4 in RTL, and every timing target of 1.3 held (setup +45.2 ps at SS against +30 ps at sign-off, control classes +87.8 ps or more against +55 ps in the flow). Sign-off's other 26 checks pass, among them DRC, LVS, crossings, equivalence, rtl and the 20 planted faults.
+- Open, and why 1.4 is not signed off (run record signoff19): workload power 130.23 mW against the goal of 130 mW; `mf_strobe` without an input buffer (electrical); and gate-level `reset_core` from a random start state and from all ones, where a read cut by a core reset ends OKAY with data 0. The last is a fault of the mended design or of the bench, not yet traced, and it passes from a zero start in RTL and at gate level. runs/signoff.csv keeps the record of 1.3, and our own checks views, abstract, footprint, port slack, power record and the equivalence fault cases were not run on 1.4.
 - The metal-only trial on run48 (make eco_trial): the spare XOR2 in series on the engine's `event_data[7]` leaves +69.6 ps from +129.9 ps, needs no hold repair, and its equivalence, spare, gating and clock checks pass. Its own sign-off configuration was not run whole on 1.4.
 - Where the result differs from the fault reports (run record rtl_mend1): at MF_LENGTH 1 a marked slot has one visit a multiframe, so at CV_PERIOD 1 its APS and CV blocks alternate (one CV block every two multiframes); a slot whose first OAM block leaves at u + 0 to u + 4 sends APS, CV, APS rather than APS, APS, CV; a read decoded in the fabric cycle after `rst_core_n` falls ends ERROR in 4 cycles.
 - The crossing testbench puts back four flops by hand at the first edge, since a zero-delay simulation can't open the window itself.
