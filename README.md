@@ -15,7 +15,7 @@ CI: `.ci/run` from a clean clone of 718c9b8 with an empty HOME passed in 4,971 s
 - The reset copies that cross the clock domains reach the crossing and the AHB-Lite slave through one flop of their own domain, so neither a fabric reset alone can replay an access nor a core reset alone leave HREADYOUT low. The crossing testbench (`make cross`, in CI) emulates the window of an asynchronous assertion and fails on 1.3.
 - The layout keeps a control margin of 40 ps, now on every clock gate's enable too, and a memory clock buffer leaves a tree net that is over the slew aim at its largest driver.
 
-The table comes from signoff19 and from our own checks on run48 at the commits given (make measure, clock_slew, clock_report, paths, series_cost, check_gating, check_spares, equiv, scan_flush, four_state_reset, eco_trial, metal_eco_case), unless a row names another run.
+The table comes from signoff19 and from our own checks on run48, run from the working checkout between commits dfea1df and 40dd160, whose check scripts and cases are those of 40dd160 (make measure, clock_slew, clock_report, paths, series_cost, check_gating, check_spares, equiv, scan_flush, four_state_reset, eco_trial, metal_eco_case), unless a row names another run.
 Sign-off figures rest on the kit's typical-only memory views and are estimates where the memories take part.
 
 | target | limit | 1.3 (signoff16, run44) | 1.4 (signoff19, run48) |
