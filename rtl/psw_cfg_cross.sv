@@ -154,11 +154,12 @@ module psw_cfg_cross (
   end
 
   // reply held for the fabric
+  // The core reset does not clear it. The slave sees the reset one fabric
+  // edge after its pin falls and may take an acknowledge in that edge, so the
+  // reply must still be the one of the access that the core has finished.
+  // The fabric reads it only on an acknowledge, which follows its write.
   always_ff @(posedge clk_core) begin
-    if (core_rst) begin
-      resp_err <= 1'b0;
-      resp_rdata <= '0;
-    end else if (finish) begin
+    if (finish) begin
       resp_err <= cfg_err | ~cfg_done;
       resp_rdata <= cfg_rdata;
     end

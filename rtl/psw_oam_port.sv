@@ -261,25 +261,54 @@ module psw_oam_port
   assign cv_count = {1'b0, cv_step} + {1'b0, client_owed_cv & ~restart_target};
   assign sd_count = {1'b0, sd_step} + {1'b0, client_owed_sd & ~restart_target};
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CLIENTS; c++) begin
-      if (rst) begin
-        seen_cv[c] <= 1'b0;
-        seen_sd[c] <= 1'b0;
-        owed_cv[c] <= 1'b0;
-        owed_sd[c] <= 1'b0;
-      end else if (entry_valid && entry_client == 5'(c)) begin
-        seen_cv[c] <= cv_tick;
-        seen_sd[c] <= sd_tick;
-        owed_cv[c] <= ~visit_block & (client_owed_cv | cv_step);
-        owed_sd[c] <= ~visit_block & (client_owed_sd | sd_step);
-      end else if (op_restart_here && op_client == 5'(c)) begin
-        seen_cv[c] <= cv_tick;
-        seen_sd[c] <= sd_tick;
-        owed_cv[c] <= 1'b0;
-        owed_sd[c] <= 1'b0;
+  // The phase flops of four clients share a clock gate, opened in the cycles
+  // that can write one of them: a lookup of a client of the group, a pending
+  // restart of one, and the reset. The conditions below still pick the client.
+  localparam int GROUP_CLIENTS = 4;
+  localparam int CLIENT_GROUPS = CLIENTS / GROUP_CLIENTS;
+
+  for (genvar g = 0; g < CLIENT_GROUPS; g++) begin : gen_phase
+    localparam int FIRST = g * GROUP_CLIENTS;
+
+    logic                     phase_clk;
+    logic [GROUP_CLIENTS-1:0] group_seen_cv;
+    logic [GROUP_CLIENTS-1:0] group_seen_sd;
+    logic [GROUP_CLIENTS-1:0] group_owed_cv;
+    logic [GROUP_CLIENTS-1:0] group_owed_sd;
+
+    psw_clock_gate u_gate (
+      .clk (clk),
+      .enable (rst || (entry_found && entry_client[4:2] == 3'(g))
+               || (op_pending && op_restart && op_client[4:2] == 3'(g))),
+      .scan_en (scan_en),
+      .gated_clk (phase_clk)
+    );
+
+    always_ff @(posedge phase_clk) begin
+      for (int k = 0; k < GROUP_CLIENTS; k++) begin
+        if (rst) begin
+          group_seen_cv[k] <= 1'b0;
+          group_seen_sd[k] <= 1'b0;
+          group_owed_cv[k] <= 1'b0;
+          group_owed_sd[k] <= 1'b0;
+        end else if (entry_valid && entry_client == 5'(FIRST + k)) begin
+          group_seen_cv[k] <= cv_tick;
+          group_seen_sd[k] <= sd_tick;
+          group_owed_cv[k] <= ~visit_block & (client_owed_cv | cv_step);
+          group_owed_sd[k] <= ~visit_block & (client_owed_sd | sd_step);
+        end else if (op_restart_here && op_client == 5'(FIRST + k)) begin
+          group_seen_cv[k] <= cv_tick;
+          group_seen_sd[k] <= sd_tick;
+          group_owed_cv[k] <= 1'b0;
+          group_owed_sd[k] <= 1'b0;
+        end
       end
     end
+
+    assign seen_cv[FIRST +: GROUP_CLIENTS] = group_seen_cv;
+    assign seen_sd[FIRST +: GROUP_CLIENTS] = group_seen_sd;
+    assign owed_cv[FIRST +: GROUP_CLIENTS] = group_owed_cv;
+    assign owed_sd[FIRST +: GROUP_CLIENTS] = group_owed_sd;
   end
 
   always_comb begin
