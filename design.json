@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=datapath",
       "+test=commit",
-      "+test=reset_core",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_fab",
       "+test=reset_random",
       "+test=oam",

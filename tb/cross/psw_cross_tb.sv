@@ -17,6 +17,7 @@ module psw_cross_tb;
   initial begin
     clk_fab = 1'b0;
     #(FAB_PHASE);
+    clk_fab = 1'b1;
     forever #(FAB_PERIOD / 2) clk_fab = ~clk_fab;
   end
 
@@ -515,6 +516,83 @@ module psw_cross_tb;
     expect_one_access(first, 1'b0, 16'h0104, '0, "first read after FAB_STATUS bit 0 falls");
   endtask
 
+  // Core reset pulse after the core has answered a read and its acknowledge
+  // has crossed. The pin falls ahead of a core edge but after the fabric edge
+  // that synchronized the acknowledge, so the slave takes the acknowledge at
+  // the next fabric edge with core_rst_fab still low. The fall is 20 ps after
+  // the first of these edges, or 20 ps before the last core edge in between.
+  localparam logic [15:0] ANSWERED_ADDRESS = 16'h0118;
+  localparam logic [31:0] ANSWERED_VALUE = 32'h3C5A_96E1;
+
+  longint core_edge_time;
+
+  always @(posedge clk_core) begin
+    core_edge_time = $time;
+  end
+
+  task automatic core_reset_answered(input bit late);
+    int first;
+    logic [31:0] rdata;
+    response_t response;
+    longint sync_edge;
+    longint take_edge;
+    longint fall_time;
+    longint last_core_edge;
+    bit window_open;
+    target_delay = 4;
+    first = core_accesses;
+    ahb_expect_okay(1'b1, ANSWERED_ADDRESS, ANSWERED_VALUE, "register write before the core reset");
+    expect_one_access(first, 1'b1, ANSWERED_ADDRESS, ANSWERED_VALUE, "register write before the core reset");
+    repeat (4) @(posedge clk_fab);
+
+    first = core_accesses;
+    fork
+      ahb_transfer(1'b0, ANSWERED_ADDRESS, '0, rdata, response);
+      begin
+        wait (core_accesses != first);
+
+        // first fabric edge with the acknowledge synchronized
+        do begin
+          @(posedge clk_fab);
+          sync_edge = $time;
+          #1;
+        end while (u_cross.ack_match !== 1'b1);
+        take_edge = sync_edge + FAB_PERIOD;
+        last_core_edge = core_edge_time + (take_edge - 1 - core_edge_time) / CORE_PERIOD * CORE_PERIOD;
+        fall_time = late ? last_core_edge - 20 : sync_edge + 20;
+        #(fall_time - $time);
+
+        rst_core_n = 1'b0;
+        window_open = u_cross.ack_match === 1'b1 && u_reset.core_rst_fab === 1'b0
+                      && u_ahb.state.name() == "WAIT" && last_core_edge > fall_time;
+        $display("  rst_core_n fell %0d ps after the acknowledge was synchronized, %0d ps before the next core edge",
+                 fall_time - sync_edge, core_edge_time + CORE_PERIOD - fall_time);
+        $display("  and %0d ps before the fabric edge that takes the acknowledge", take_edge - fall_time);
+        if (!window_open)
+          fail($sformatf("window not open at the fall: ack_match %b core_rst_fab %b slave state %s",
+                         u_cross.ack_match, u_reset.core_rst_fab, u_ahb.state.name()));
+        #700;
+        rst_core_n = 1'b1;
+      end
+    join
+
+    if (response == RESP_OKAY && rdata !== ANSWERED_VALUE)
+      fail($sformatf("read of 0x%04h answered before the core reset ended OKAY with 0x%08h, expected 0x%08h or ERROR",
+                     ANSWERED_ADDRESS, rdata, ANSWERED_VALUE));
+    else if (response != RESP_OKAY && response != RESP_ERROR)
+      fail($sformatf("read of 0x%04h answered before the core reset ended %s", ANSWERED_ADDRESS,
+                     response.name()));
+    else
+      $display("  read of 0x%04h ended %s with data 0x%08h", ANSWERED_ADDRESS, response.name(), rdata);
+    expect_one_access(first, 1'b0, ANSWERED_ADDRESS, '0, "read answered before the core reset");
+
+    // The target model loses its registers with the core reset.
+    wait_core_ready();
+    first = core_accesses;
+    ahb_expect_okay(1'b0, ANSWERED_ADDRESS, {16'hC0DE, ANSWERED_ADDRESS}, "first read after the core reset");
+    expect_one_access(first, 1'b0, ANSWERED_ADDRESS, '0, "first read after the core reset");
+  endtask
+
   // Fabric reset pulse while a read waits for the core. The core ends the
   // access, its reply is dropped, and the next read gets its own data.
   task automatic fab_reset_waiting();
@@ -558,6 +636,8 @@ module psw_cross_tb;
       "core_waiting": core_reset_waiting();
       "core_decode": core_reset_decode();
       "core_first": core_reset_first();
+      "core_answered": core_reset_answered(1'b0);
+      "core_answered_late": core_reset_answered(1'b1);
       "f8_req_seen": begin
         window_flop = "req_seen";
         fab_reset_idle();

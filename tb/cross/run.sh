@@ -6,7 +6,7 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${CROSS_BUILD:-$root/build/tb/cross}
 jobs=${CROSS_JOBS:-2}
-cases=${*:-"fab_idle fab_waiting core_idle core_waiting core_decode core_first f8_req_seen f8_req_sync f9_state f9_hresp"}
+cases=${*:-"fab_idle fab_waiting core_idle core_waiting core_decode core_first core_answered core_answered_late f8_req_seen f8_req_sync f9_state f9_hresp"}
 cd "$root"
 
 # BUILD
@@ -28,10 +28,10 @@ for name in $cases; do
   log="$build/$name.log"
   timeout 60 "$build/obj/psw_cross_tb" "+case=$name" >"$log" 2>&1 || true
   if grep -q "^CASE PASS $name\$" "$log"; then
-    printf '%-14s PASS\n' "$name"
+    printf '%-20s PASS\n' "$name"
   else
     failed=$((failed + 1))
-    printf '%-14s FAIL  %s\n' "$name" "$(grep -m1 '^ERROR' "$log" || tail -n 1 "$log")"
+    printf '%-20s FAIL  %s\n' "$name" "$(grep -m1 '^ERROR' "$log" || tail -n 1 "$log")"
   fi
 done
 
