@@ -19,6 +19,16 @@ global_placement -incremental -timing_driven -routability_driven -density 0.70
 # buffers.
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# The nets between the pins and their buffers are held, so that no later repair removes a
+# pin's buffer to win a little input delay. The buffers can still change size.
+foreach pin [[ord::get_db_block] getBTerms] {
+  set net [$pin getNet]
+  if {[$net getSigType] eq "SIGNAL" && ![string match clk_* [$pin getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
 spare_flops 1
 repair_design
 detailed_placement
