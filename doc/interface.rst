@@ -852,7 +852,7 @@ Inside, the core reset lasts 2.64 to 5.28 ns after ``rst_core_n`` rises. The fab
    * - access
      - outcome
    * - core access while the core is in reset, or waiting for the core when its reset is asserted
-     - ERROR. A write that was waiting may have taken effect, but the reset clears its target. Nothing is replayed after release
+     - ERROR from the second rising edge of ``clk_fab`` after ``rst_core_n`` falls. An access that the core answered in time for the first edge ends OKAY with its reply. A write that was waiting may have taken effect, but the reset clears its target. Nothing is replayed after release
    * - fabric register access during a core reset
      - completes normally
    * - access in the first fabric cycle after ``rst_core_n`` rises

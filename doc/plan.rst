@@ -730,6 +730,7 @@ Each reset pin goes to two reset synchronizers, one in each domain. A domain's o
 The core reset's copy in the fabric domain clears the fabric end of the crossing. The core end of the crossing is cleared under a fabric reset by a third synchronizer in the core domain, fed by the fabric reset itself, not by the pin.
 It stays asserted until two core edges after the fabric reset ends, so the fabric end has cleared its request toggle on a fabric edge and that value has crossed before the core end runs again. A new request changes its toggle two fabric edges after the fabric reset ends at the earliest.
 The copies that cross are asserted asynchronously, so an edge close to the assertion could see a copy at one flop of the crossing and not at the next, leaving a half-cleared handshake that starts a core access or keeps the slave waiting. The crossing and the slave therefore take each copy from one more flop of their own domain, and every load sees it at the same edge. The core end also takes no new request while its copy is asserted.
+The slave thus sees a core reset at the second fabric edge after the pin falls. An acknowledge that has crossed by the first one still ends its access OKAY, so the core reset leaves the reply registers alone, and that access returns the reply of the access that the core finished.
 A copy of the pin alone, as first built, could be released before the first fabric edge of a short pulse: the core end then replayed the last request and answered the next access with its stale reply. Run ``reset_fab`` found it from two of four random start states at gate level and from the same start state in RTL.
 
 .. list-table::
@@ -1139,6 +1140,12 @@ The RTL gates by table:
      - 5 (30)
      - 32
      - core reset, or a table write at a slot of the block
+   * - path OAM, tick and window phases and owed boundaries
+     - 8 x 20 x 4
+     - 640
+     - 4 (16)
+     - 40
+     - core reset, a lookup of a client of the block, or a pending restart of one
    * - engine, ``prot_valid`` and ``prot_group``
      - 8 x 20 x 7
      - 1,120
@@ -1589,7 +1596,7 @@ After every fabric reset the testbench starts two writes to OAM_SD_WINDOW whose 
      - R2, R11, S1
      - passes
    * - ``reset_core``
-     - A core reset alone in mid-traffic with accesses during it, an access in the first fabric cycle after it, every active valid bit cleared, and a core reset of 640 ps in each of 14 fabric cycles of a write and of a read after odd and even access counts, with no replay.
+     - From a random start state (seed 3), a core reset alone in mid-traffic with accesses during it, an access in the first fabric cycle after it, every active valid bit cleared, and a core reset of 640 ps in each of 14 fabric cycles of a write and of a read after odd and even access counts, with no replay.
      - R9, R10
      - passes
    * - ``reset_fab``
@@ -1630,8 +1637,8 @@ The bench places an access on a chosen core edge from the pins alone: the crossi
 Two weaknesses remain. ``ahb_irq`` one core cycle late stays inside its window, and FAR_END set one edge late while its clear wins can't be told from the specified behaviour by single clear writes.
 
 Each of the six parts of ``corners`` fails on the RTL of release 1.3 and passes on that of 1.4 (run record rtl_mend1).
-One miss is listed: sign-off's gate-level runs of ``reset_core`` on the synthesized and final netlists of 1.4 fail from a random start state (seed 3) and from all ones, where a read cut by a core reset at its eighth fabric cycle ends OKAY with data 0 (run record signoff19). The run passes from a zero start in RTL and at gate level, and the cause is not yet traced. Sign-off takes at most 12 runs, so they share one simulation, and each part still runs alone by ``+test=NAME``. Seven planted faults, each putting back one of the seven faults of 1.3 that they cover, are in the fault list of the sign-off configuration (``tests/cases/release14_*.patch``).
-The two reset-crossing faults are covered by a testbench of their own (``tb/cross``, ``make cross``). It builds the reset controller, the AHB-Lite slave and the crossing as the top level wires them, and emulates the window of an asynchronously asserted reset copy by putting back, at the first clock edge after the pin falls, the flop that the window would leave behind (the request synchronizer or ``req_seen`` for a fabric reset, the slave's state or HRESP for a core reset). Its four window cases fail on the RTL of 1.3 (a core access with no AHB transfer, a read left in WAIT, and an OKAY with stale data), and they pass with six plain reset cases on 1.4.
+Run ``reset_core`` starts from a random state, where a read cut by a core reset at its eighth fabric cycle ended OKAY with data 0 on the first RTL of 1.4 (commit 4c61bda, also in sign-off's gate-level runs of run48, run record signoff19), since the core reset cleared the reply while the acknowledge had already crossed. It passes since the reply stays. Sign-off takes at most 12 runs, so they share one simulation, and each part still runs alone by ``+test=NAME``. Seven planted faults, each putting back one of the seven faults of 1.3 that they cover, are in the fault list of the sign-off configuration (``tests/cases/release14_*.patch``).
+The two reset-crossing faults are covered by a testbench of their own (``tb/cross``, ``make cross``). It builds the reset controller, the AHB-Lite slave and the crossing as the top level wires them, and emulates the window of an asynchronously asserted reset copy by putting back, at the first clock edge after the pin falls, the flop that the window would leave behind (the request synchronizer or ``req_seen`` for a fabric reset, the slave's state or HRESP for a core reset). Its four window cases fail on the RTL of 1.3 (a core access with no AHB transfer, a read left in WAIT, and an OKAY with stale data). Two more cases drop ``rst_core_n`` after a read's acknowledge has crossed and before the fabric edge that takes it, and fail on commit 4c61bda (OKAY with 0x00000000). All twelve cases pass on 1.4.
 
 The first nine runs pass in Verilator (24 s together on a loaded machine, 20.6 s in sign-off, with 4.8 s for ``reset_fab`` and 5.5 s for ``protect``) and in the simulator, so no miss is listed.
 Runs ``reset_fab`` and ``workload`` also pass from 16 random start states in Verilator and 8 in the simulator, with no assertion failing.
