@@ -29,7 +29,9 @@ set gate [planted [lindex $islands 40]_nor2_a]
 [$gate findITerm A] disconnect
 puts "CASE every unused spare input is on its island's tie net"
 set gate [planted [lindex $islands 50]_xor2]
-[$gate findITerm Y] connect [[$block findBTerm scan_en] getNet]
+set port_net [[$block findBTerm scan_en] getNet]
+$port_net setDoNotTouch 0
+[$gate findITerm Y] connect $port_net
 puts "CASE every unused spare gate output is open"
 
 # Every island within 12 um of the engine's densest place is removed, which leaves a hole
