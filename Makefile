@@ -515,12 +515,12 @@ clock_slew: $(BUILD)/final/psw.def
 # The ten worst setup endpoints at SS and hold endpoints at FF in each mode, with the class of
 # each path and the worst path of every other class, in reports/paths_MODE.rpt, and the setup
 # margin of the control classes at SS. Control ends under the series bar must be among those
-# named for run48 in $(SERIES_NAMED), a copy of the list that this target wrote on run48. Both
+# named for run50 in $(SERIES_NAMED), a copy of the list that this target wrote on run50. Both
 # modes run whatever the first gives. It must also fail when a path fits no class, as with the
 # emptied patterns of tests/cases, on the margin of 1000 ps of tests/cases in every control
 # class, and on the control ends that the raised series bar of tests/cases brings under it.
 PATHS = DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final/psw.spef SERIES_NAMED=$(SERIES_NAMED) $(LAYOUT) flow/path_classes.tcl
-SERIES_NAMED := runs/series_ends_run48.txt
+SERIES_NAMED := runs/series_ends_run50.txt
 CONTROL_CLASSES := engine loop|maps and commit|crossing|gate enable
 paths: $(BUILD)/final/psw.def
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -554,10 +554,10 @@ paths: $(BUILD)/final/psw.def
 	  exit $$status
 
 # The cost in series at SS of every spare kind in the flow's extraction, from the library at the
-# control units' reach (9.9 um, path OAM's in check_spares on run48), and its bar with the
+# control units' reach (9.9 um, path OAM's in check_spares on run50), and its bar with the
 # stage's setup margin and the gap that the trial's whole sign-off read on new wires (1.3 ps of
 # hold, in make eco_trial_pins on the trial from run44; setup read better there). The table
-# must equal flow/series_cost.txt, which this target wrote on run48 and which the stage and the
+# must equal flow/series_cost.txt, which this target wrote on run50 and which the stage and the
 # path check read, and must differ from a copy with one cost changed.
 SERIES_REACH := 9.9
 SERIES_MARGIN := 10
