@@ -1628,7 +1628,7 @@ After every fabric reset the testbench starts two writes to OAM_SD_WINDOW whose 
      - R21
      - passes
    * - ``corners``
-     - From a random start state (Verilator's, seed 3), one after another, each from its own reset: REQUEST_COMMAND after the core reset and after REQUEST_WORD reads of other groups and words; state reads of a client without slots taken at a one-slot client's idle blocks at OAM_CV_TICK 0, eight three rounds apart and forty back to back, with the client's timer and SF against the rounds since its last CV block, SF onset and SD windows of one round under polling, and a port that is never polled; APS and CV blocks of each marked slot over 48 multiframes at MF_LENGTH 1, 2 and 4 and CV_PERIOD 1, 2 and 3; marked slots whose first OAM block leaves at u + 0 to u + 6 of a multiframe start u, each getting one APS and one CV block for the multiframe that starts at u; IRQ_STATUS bit 1 with no strobe since power-up and with none after a core reset; a group that sends its own SD-P, then nine far-end words that must be ignored (SD on member 0 among them) and ten that set ENG_EVENTS bit 1, FAR_END and ``ahb_irq``.
+     - From a random start state (Verilator's, seed 3), one after another, each from its own reset: REQUEST_COMMAND after the core reset and after REQUEST_WORD reads of other groups and words; state reads of a client without slots taken at a one-slot client's idle blocks at OAM_CV_TICK 0, eight three rounds apart and forty back to back, with the client's timer and SF against the rounds since its last CV block, SF onset and SD windows of one round under polling, and a port that is never polled; restarts of four one-slot clients without CV on port 6, each taken at a slot without a client after the round's tick and before the clients' slots, with the timer and SF read against the rounds since the restart; APS and CV blocks of each marked slot over 48 multiframes at MF_LENGTH 1, 2 and 4 and CV_PERIOD 1, 2 and 3; marked slots whose first OAM block leaves at u + 0 to u + 6 of a multiframe start u, each getting one APS and one CV block for the multiframe that starts at u; IRQ_STATUS bit 1 with no strobe since power-up and with none after a core reset; a group that sends its own SD-P, then nine far-end words that must be ignored (SD on member 0 among them) and ten that set ENG_EVENTS bit 1, FAR_END and ``ahb_irq``.
      -
      - passes
 
@@ -1636,7 +1636,7 @@ The bench places an access on a chosen core edge from the pins alone: the crossi
 ``eng_events`` and ``far_end_irq`` fail on the RTL of release 1.2 (a write of 0x0, 0x2 or 0x4 in the cycle of a failed step leaves ENG_EVENTS bit 0 clear, IRQ_STATUS has no bit 4 and IRQ_MASK reads 0xF after a write of 0x1F). Nine planted faults on the new lines of 1.2.1 each fail at least one run (``tests/cases/release121_*.patch``, the fault list of the sign-off configuration).
 Two weaknesses remain. ``ahb_irq`` one core cycle late stays inside its window, and FAR_END set one edge late while its clear wins can't be told from the specified behaviour by single clear writes.
 
-Each of the six parts of ``corners`` fails on the RTL of release 1.3 and passes on that of 1.4 (run record rtl_mend1).
+Each of the parts of ``corners`` written for the faults of 1.3 fails on the RTL of release 1.3 and passes on that of 1.4 (run record rtl_mend1). Part ``oam_restart`` was written for a surviving mutant of 1.4, a restart taken at another client's lookup that left a client's phases and owed boundaries, and fails on a copy of the RTL with that branch removed (six errors, the timer one tick high and SF one tick early).
 Run ``reset_core`` starts from a random state, where a read cut by a core reset at its eighth fabric cycle ended OKAY with data 0 on the first RTL of 1.4 (commit 4c61bda, also in sign-off's gate-level runs of run48, run record signoff19), since the core reset cleared the reply while the acknowledge had already crossed. It passes since the reply stays. Sign-off takes at most 12 runs, so they share one simulation, and each part still runs alone by ``+test=NAME``. Seven planted faults, each putting back one of the seven faults of 1.3 that they cover, are in the fault list of the sign-off configuration (``tests/cases/release14_*.patch``).
 The two reset-crossing faults are covered by a testbench of their own (``tb/cross``, ``make cross``). It builds the reset controller, the AHB-Lite slave and the crossing as the top level wires them, and emulates the window of an asynchronously asserted reset copy by putting back, at the first clock edge after the pin falls, the flop that the window would leave behind (the request synchronizer or ``req_seen`` for a fabric reset, the slave's state or HRESP for a core reset). Its four window cases fail on the RTL of 1.3 (a core access with no AHB transfer, a read left in WAIT, and an OKAY with stale data). Two more cases drop ``rst_core_n`` after a read's acknowledge has crossed and before the fabric edge that takes it, and fail on commit 4c61bda (OKAY with 0x00000000). All twelve cases pass on 1.4.
 

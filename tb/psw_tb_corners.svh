@@ -146,6 +146,102 @@
   endtask
 
 
+  // RESTART BETWEEN VISITS
+  // Clients 0 to 3 of one port have one slot each, slots 16 to 19, and send
+  // data without CV, so at OAM_CV_TICK 0 each of their visits adds one tick.
+  // The other slots have no client, so an access that lands early in a round
+  // is taken at a lookup after the round's tick and before the clients'
+  // slots. A restart there leaves the visit of the same round nothing to
+  // count, so a read in round Q finds Q - R - 1 ticks after a restart in
+  // round R.
+  localparam int RESTART_PORT = 6;
+  localparam int RESTART_SLOT = 16;
+  localparam int RESTART_CLIENTS = 4;
+  localparam int RESTART_SPACING = 8;  // rounds
+  localparam int RESTART_SF_TICKS = 28;  // floor(3.5 x period 8)
+
+  // An access is taken at the lookup six slots after the block that is
+  // sampled at its landing edge, as a sweep of the landing over a round
+  // showed. Landings at slots 0 to 4 give lookups of slots 6 to 10, five
+  // slots clear of slot 0 and of the clients' slots.
+  localparam int LANDING_FIRST = 0;
+  localparam int LANDING_LAST = 4;
+
+  // An access that lands in round round_min or later, with its round
+  task automatic early_access(bit write, logic [15:0] address, logic [31:0] wdata, longint round_min,
+                              output logic [31:0] rdata, output longint round);
+    longint m, ahead;
+    int slot;
+    bit error;
+    m = fab_fall_index($realtime + fab_period / 2.0 + 0.2);
+    forever begin
+      ahead = longint'(model.slot_now) + fall_core_edge(m) - 1 - cycle;
+      slot = int'(ahead % CAL_SLOTS);
+      round = model.round_now + ahead / CAL_SLOTS;
+      if (round >= round_min && slot >= LANDING_FIRST && slot <= LANDING_LAST)
+        break;
+      m++;
+    end
+    access_at(m, write, address, wdata, rdata, error);
+    if (error)
+      fail($sformatf("%s of %h ended with ERROR", write ? "write" : "read", address));
+  endtask
+
+  // STATE_HIGH gives the timer and STATE_LOW the SF bit
+  task automatic restart_state_expect(int k, longint restarted, longint round_min, int word);
+    logic [31:0] data;
+    longint round;
+    int ticks;
+    bit sf;
+    early_access(1'b0, client_state_address(RESTART_PORT, k, word), 32'h0, round_min, data, round);
+    ticks = int'(round - restarted - 1);
+    sf = ticks >= RESTART_SF_TICKS;
+    if (word == 1) begin
+      $display("BENCH %s: port %0d client %0d timer %0d in round %0d after a restart in round %0d", test_name,
+               RESTART_PORT, k, data[29:16], round, restarted);
+      if (data[29:16] !== 14'(ticks))
+        fail($sformatf("port %0d client %0d timer %0d in round %0d after a restart in round %0d, want %0d",
+                       RESTART_PORT, k, data[29:16], round, restarted, ticks));
+    end else begin
+      $display("BENCH %s: port %0d client %0d sf %0b in round %0d after a restart in round %0d", test_name,
+               RESTART_PORT, k, data[31], round, restarted);
+      if (data[31] !== sf)
+        fail($sformatf("port %0d client %0d sf %0b in round %0d after a restart in round %0d, want %0b",
+                       RESTART_PORT, k, data[31], round, restarted, sf));
+    end
+  endtask
+
+  task automatic test_oam_restart();
+    longint restarted [RESTART_CLIENTS];
+    longint start;
+    logic [31:0] data;
+
+    bring_up();
+    traffic_all(MODE_TAGGED);
+    oam_wait_clear();
+    write_ok(OAM_CV_TICK, 32'd0);
+    for (int k = 0; k < RESTART_CLIENTS; k++) begin
+      set_client(RESTART_PORT, RESTART_SLOT + k, k);
+      write_ok(client_state_address(RESTART_PORT, k, 2), 32'd8);
+    end
+    rounds(4);
+
+    // restarts of clients 0 to 3, eight rounds apart
+    start = model.round_now + 1;
+    for (int k = 0; k < RESTART_CLIENTS; k++)
+      early_access(1'b1, client_state_address(RESTART_PORT, k, 2), 32'h8000_0008, start + RESTART_SPACING * k,
+                   data, restarted[k]);
+
+    // SF comes at the visit of round R + 28, so clients 0 and 2 are read
+    // in that round before it and clients 1 and 3 in the round after
+    for (int k = 0; k < RESTART_CLIENTS; k++) begin
+      restart_state_expect(k, restarted[k], restarted[k] + RESTART_SF_TICKS + k % 2, 0);
+      restart_state_expect(k, restarted[k], 0, 1);
+    end
+    rounds(2);
+  endtask
+
+
   // PROTECTION-PATH OAM RATES
   // Every marked slot of an idle path sends one APS block a multiframe and
   // one CV block every CV_PERIOD multiframes, at MF_LENGTH 1 too, where a
@@ -493,8 +589,8 @@
   // core reset is the first one after a random power-up state. A bring-up
   // resets the block but not the bench, so the bench's own state goes back
   // to its start values before every later test.
-  string corner_order [$] = '{"request_command", "oam_polling", "prot_oam_rate", "prot_oam_start", "strobe_missing",
-                              "far_end_words"};
+  string corner_order [$] = '{"request_command", "oam_polling", "oam_restart", "prot_oam_rate", "prot_oam_start",
+                              "strobe_missing", "far_end_words"};
 
   function automatic void bench_state_clear();
     core_reset_bench();
@@ -543,6 +639,7 @@
       case (corner_order[i])
         "request_command": test_request_command();
         "oam_polling": test_oam_polling();
+        "oam_restart": test_oam_restart();
         "prot_oam_rate": test_prot_oam_rate();
         "prot_oam_start": test_prot_oam_start();
         "strobe_missing": test_strobe_missing();

@@ -1877,6 +1877,15 @@
 
   initial begin
     wait (test_start);
+    if (test_name == "oam_restart") begin
+      void'($urandom(seed));
+      test_oam_restart();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
     if (test_name == "prot_oam_rate") begin
       void'($urandom(seed));
       test_prot_oam_rate();
@@ -1942,6 +1951,7 @@
     test_known |= (name == "eng_events");
     test_known |= (name == "far_end_irq");
     test_known |= (name == "oam_polling");
+    test_known |= (name == "oam_restart");
     test_known |= (name == "prot_oam_rate");
     test_known |= (name == "prot_oam_start");
     test_known |= (name == "strobe_missing");
