@@ -538,3 +538,33 @@ Area is the standard-cell area with the memories, from the placer.
      - 0
      - 37,517
      - function checks (mutants 27 of 30 and 20 of 20, coverage 99.5% lines and 98.5% branches), crossing cases, the layout's checks, equivalence, series costs, paths, the metal-only trial and its refusal cases, early sign-off: all passed
+   * - run50
+     - working checkout at 06afd93 with the placement change of 203dde6: reply kept through a core reset, path OAM phase flops behind clock gates, pin nets dont_touch
+     - final
+     - +43.7
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 37,405
+     - rtl_mend2.rst; signoff20 (make signoff --record, SIGNOFF PASS), release 1.4
+   * - run51
+     - clean clone of 05f342d with an empty HOME, .ci/run (CI, beside signoff20, at nice 10): final DEF equal to run50's
+     - final
+     - +43.7
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 37,405
+     - stopped in the floorplan and placement checks: the spare check's case stopped on the scan_en net, now dont_touch (mended in aa8a3a8)
+   * - run52
+     - clean clone of aa8a3a8 with an empty HOME, .ci/run (CI, beside signoff20, at nice 10): final DEF equal to run50's
+     - final
+     - +43.7
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 37,405
+     - stopped in make series_cost: the costs of run50 differ by up to 0.1 ps from flow/series_cost.txt of run48 (renewed in af10823)
