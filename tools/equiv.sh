@@ -125,37 +125,40 @@ for spare in $taken; do
 done
 
 # A register that synthesis keeps with its data input on a tie cell holds the tie's value from its
-# first clock on. Where the head's synthesis keeps such a register and the base layers' dropped
-# it (u_engine.member_live[15], whose member count never exceeds 15), the register-by-register
-# step takes it as that value, since it has no partner; each one is named in the log.
+# first clock on. Where one synthesis keeps such a register and the other dropped it
+# (u_engine.member_live[15], whose member count never exceeds 15: kept by the head's synthesis and
+# dropped by the base layers' on release 1.3, the other way round on release 1.4), the
+# register-by-register step takes it as that value, since it has no partner; each one is named in
+# the log.
 python3 - "$work/layout/in/golden.v" "$work/layout/in/psw.v" <<'PYTHON'
 import re
 import sys
 
-golden_path, candidate_path = sys.argv[1:]
-golden = open(golden_path).read()
-candidate = open(candidate_path).read()
-ties = {}
-for cell, net in re.findall(r"^\s*(TIELO|TIEHI)\w* \S+ \(\s*\.[LH]\((\S+?)\)\s*\);", golden, re.M):
-    ties[net] = 0 if cell == "TIELO" else 1
+paths = dict(zip(["golden", "candidate"], sys.argv[1:]))
+texts = {side: open(path).read() for side, path in paths.items()}
 register = re.compile(r"^\s*(DFF\w*|SDF\w*) (\\\S+|\w+)\s*\(([^;]*)\);\n", re.M)
 
+for side, other in (("golden", "candidate"), ("candidate", "golden")):
+    ties = {}
+    for cell, net in re.findall(r"^\s*(TIELO|TIEHI)\w* \S+\s+\(\s*\.[LH]\((\S+?)\)\s*\);", texts[side], re.M):
+        ties[net] = 0 if cell == "TIELO" else 1
 
-def replace(match):
-    cell, name, pins = match.groups()
-    data = re.search(r"\.D\((\S+?)\)", pins)
-    if not data or data.group(1) not in ties or (" " + name + " ") in candidate:
-        return match.group(0)
-    value = ties[data.group(1)]
-    lines = []
-    for pin, net in re.findall(r"\.(QN|Q)\((\S+?)\)", pins):
-        lines.append(f" assign {net} = 1'b{value ^ (pin == 'QN')};\n")
-    print(f"equivalence: golden register {name.lstrip(chr(92))} has its data on a tie cell and no partner, and is taken as {value}")
-    return "".join(lines)
+    def replace(match):
+        cell, name, pins = match.groups()
+        data = re.search(r"\.D\((\S+?)\)", pins)
+        if not data or data.group(1) not in ties or (" " + name + " ") in texts[other]:
+            return match.group(0)
+        value = ties[data.group(1)]
+        lines = []
+        for pin, net in re.findall(r"\.(QN|Q)\((\S+?)\)", pins):
+            lines.append(f" assign {net} = 1'b{value ^ (pin == 'QN')};\n")
+        print(f"equivalence: {side} register {name.lstrip(chr(92))} has its data on a tie cell and no partner, and is taken as {value}")
+        return "".join(lines)
 
+    texts[side] = register.sub(replace, texts[side])
 
-golden = register.sub(replace, golden)
-open(golden_path, "w").write(golden)
+for side, path in paths.items():
+    open(path, "w").write(texts[side])
 PYTHON
 ln "$work/layout/in/golden.v" "$work/layout/in/psw.v" "$work/settled/in/"
 ln "$work/layout/in/golden.v" "$work/layout/in/psw.v" "$work/points/in/"
