@@ -528,12 +528,12 @@ Every other view is new, and the manifest of its hand-off folder names each view
 Release 1.4
 -----------
 
-Release 1.4 mends nine faults of 1.3 in the RTL and is laid out again from synthesis (run48, and the clean-clone CI run of 718c9b8 with the same final DEF). It is not signed off (run record signoff19), and its views are not handed off; release 1.3 stays the one to integrate. The outline, die, rows, pin shapes and memory places are those of 1.2 and 1.3.
-Its insertion at SS, TT and FF is 328.4, 262.0 and 225.5 ps and its skew with the memories' internal arrivals 46.1, 48.7 and 53.5 ps (make clock_report on run48), and the latency reports of the hand-off give the figures that the chip tree balances to.
+Release 1.4 mends nine faults of 1.3 in the RTL and is laid out again from synthesis (run50, and the clean-clone CI runs with the same final DEF). It is signed off (run record signoff20), and its views come from ``make views`` on run50. The outline, die, rows, pin shapes and memory places are those of 1.2 and 1.3.
+Its insertion at SS, TT and FF is 329.5, 262.0 and 224.3 ps and its skew with the memories' internal arrivals 44.1, 48.9 and 52.4 ps (make clock_report on run50), and the latency reports of the hand-off give the figures that the chip tree balances to.
 
-* FAB_STATUS bit 0 and the slave's view of the core reset follow the pin one ``clk_fab`` edge later than in 1.3, since the crossing now takes the core reset's copy through one fabric flop. A core access decoded in the fabric cycle after ``rst_core_n`` falls ends ERROR in 4 cycles.
+* FAB_STATUS bit 0 and the slave's view of the core reset follow the pin one ``clk_fab`` edge later than in 1.3, since the crossing now takes the core reset's copy through one fabric flop. A core access decoded in the fabric cycle after ``rst_core_n`` falls ends ERROR in 4 cycles, and one that the core answered in time for the first fabric edge after the fall ends OKAY with its reply.
 * A core reset usually sets IRQ_STATUS bit 1 (STROBE_MISSING), which software clears after bring-up.
-* Setup inside the block has at least +30 ps at SS at sign-off and the control classes at least +55 ps in the flow's own extraction, as in 1.3. The worst hold inside the block is +7.1 ps at FF in sign-off's extraction, into a memory's write data.
+* Setup inside the block has at least +30 ps at SS at sign-off and the control classes at least +55 ps in the flow's own extraction, as in 1.3. The worst hold inside the block is +9.3 ps at FF in sign-off's extraction, into a shadow map flop's scan input.
 
 Known limits
 ------------

@@ -1513,6 +1513,10 @@ The new flops take the synthesized cell area from 21,676 to 22,368 um2 (61.8% to
 Two changes to the layout came from the first runs of the mended RTL.
 The control margin of the flow goes from 25 to 40 ps and covers the clock input of every clock gate, since run46 left twelve control ends under the 86.7 ps series bar, datapath gate enables from +70.0 ps among them, which the margin did not reach.
 A memory clock buffer leaves a tree net that is over the slew aim with its driver at the largest size, since run48 at first hung three memories on one long upper net and read 62.1 ps at two buffer inputs after routing.
+The first layout, run48, failed sign-off on three checks, and each was mended at its cause before run50, the release's layout (run record rtl_mend2).
+The crossing's reply registers keep their value through a core reset, since the slave sees the reset one fabric edge after the pin and may still take a crossed acknowledge in that edge (section Resets).
+The tick and window phases of path OAM sit behind clock gates of the RTL, four clients a gate, and the workload power went from 130.23 mW in run48 to 128.10 mW in run50 (section Clock gating).
+Placement holds the nets between the pins and their buffers, since the timing repair after the clock tree had removed the buffer of ``mf_strobe``.
 The latency of 70 cycles and the throughput of eight blocks a cycle are unchanged.
 
 Test

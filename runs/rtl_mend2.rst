@@ -78,3 +78,46 @@ The four new tables of path OAM (the tick and window phases and the owed boundar
 Each client's bits had an enable of their own, four bits wide, below the eight bits at which synthesis puts in a gate.
 Four clients now share a gate of the RTL, opened by a lookup or a pending restart of a client of the group and by the reset, so each gate passes about one edge in five.
 The rest of the rise is the clock tree (352 upper-tree buffers against 258 in 1.3, and 338 more leaf buffers), which this change does not touch.
+
+Result
+------
+
+Run50 is laid out from synthesis with the three mends, and ``make signoff SIGNOFF_FLAGS=--record`` on it is signoff20, SIGNOFF PASS (run record signoff20).
+``flow/power_record.py`` on its workload run gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind (mW)
+     - run48 (signoff19)
+     - run50 (signoff20)
+   * - flops
+     - 40.82
+     - 39.96
+   * - clock tree (leaf buffers, upper tree)
+     - 29.38 (1,984, 352)
+     - 28.12 (1,442, 332)
+   * - clock gates (gates)
+     - 1.80 (1,806)
+     - 1.93 (1,857)
+   * - logic
+     - 7.90
+     - 7.95
+   * - hold buffers
+     - 0.84
+     - 0.73
+   * - memories
+     - 49.48
+     - 49.41
+   * - total
+     - 130.23
+     - 128.10
+
+The four phase tables now draw 0.23 mW against 1.25 mW.
+The tree also came out with 542 fewer leaf buffers and 20 fewer upper-tree buffers. 640 sinks moved behind 40 gates, and we did not trace how much of the change that explains.
+Other figures of run50 against run48: flow setup +43.7 ps (+37.5), sign-off setup +47.9 ps (+45.2), sign-off hold +9.3 ps at FF (+7.1), control classes +95.8 ps at worst (+87.8), no control end under the series bar (one).
+
+Not run
+-------
+
+The crossing's new cases cover the window at the acknowledge's crossing edge, at two points of the fabric cycle. The start states of the whole-chip bench other than zero, all ones and seeds 1 to 3 were not tried at gate level.

@@ -5,60 +5,62 @@ It is a time-space-time switch with path OAM on every ingress client and a 1:N p
 The core runs at 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C, and configuration is a 32-bit AHB-Lite slave on a 500 MHz fabric clock.
 The block holds 42 SRAM macros and about 122,000 cells at the planned 40 internal slots.
 
-![Routed layout of release 1.4 (run48): memory columns and clock tree, signal and supply wires hidden](runs/psw_layout.png)
+![Routed layout of release 1.4 (run50): memory columns and clock tree, signal and supply wires hidden](runs/psw_layout.png)
 
-This is **release 1.4**, and it is **not signed off**: its whole sign-off run ended SIGNOFF FAIL on three checks. It is an all-layer revision of release 1.3 that mends nine faults found at the pins and in the reset crossings, with the outline, pins and memory places of 1.2 and 1.3 (run record rtl_mend1, plan section Release 1.4, release note Purine-PSW release 1.4).
-Flow run run48 is the layout of 1.4. `make signoff SIGNOFF_FLAGS=--record` on it, at commit 40dd160 (the later commits change no input of the layout or of sign-off's checks, only the window of our floorplan check), is sign-off run signoff19: SIGNOFF FAIL in 10,315 s, with 26 checks passed and gatesim, electrical and goals failed (run record signoff19). Release 1.3 (3baf06d) stays the signed-off release.
-CI: `.ci/run` from a clean clone of 718c9b8 with an empty HOME passed in 4,971 s beside that sign-off run (run49), with a final DEF equal to run48's.
+This is **release 1.4**, **signed off**: an all-layer revision of release 1.3 that mends nine faults found at the pins and in the reset crossings, with the outline, pins and memory places of 1.2 and 1.3 (run records rtl_mend1 and rtl_mend2, plan section Release 1.4, release note Purine-PSW release 1.4).
+Flow run run50 is the layout of 1.4. `make signoff SIGNOFF_FLAGS=--record` on it, started at commit 05f342d, is sign-off run signoff20: **SIGNOFF PASS** in 9,157 s, with 29 checks passed and nothing pending, and its figures are the record in runs/signoff.csv (run record signoff20).
+The later commits add a bench part for a surviving mutant (e26da73), mend our own equivalence step of the metal-only trial (b42d572), and renew the series references and documents; none changes an input of the layout or of sign-off's checks of the design.
+CI: `.ci/run` from a clean clone of b42d572 with an empty HOME (run54) is recorded in runs/runs.rst; clean clones of 05f342d and aa8a3a8 built the same final DEF as run50 (run51, run52).
 
 - Path OAM now counts every tick and window of a client whatever the state accesses, a protection path at MF_LENGTH 1 sends CV blocks, a multiframe start next to a slot's clear keeps its flag, STROBE_MISSING no longer waits for a first strobe, REQUEST_COMMAND reads back the last command (0 after reset), and the far end's SD on member 0 is ignored. Each has a part of the run `corners` that fails on the RTL of 1.3, and a planted fault in the sign-off configuration.
-- The reset copies that cross the clock domains reach the crossing and the AHB-Lite slave through one flop of their own domain, so neither a fabric reset alone can replay an access nor a core reset alone leave HREADYOUT low. The crossing testbench (`make cross`, in CI) emulates the window of an asynchronous assertion and fails on 1.3.
-- The layout keeps a control margin of 40 ps, now on every clock gate's enable too, and a memory clock buffer leaves a tree net that is over the slew aim at its largest driver.
+- The reset copies that cross the clock domains reach the crossing and the AHB-Lite slave through one flop of their own domain, so neither a fabric reset alone can replay an access nor a core reset alone leave HREADYOUT low. The crossing keeps its reply through a core reset, so a read that the core answered in time for the slave's first fabric edge ends OKAY with its true reply. The crossing testbench (`make cross`, in CI) fails on 1.3 and on the first layout of 1.4 (run48).
+- The path OAM phase flops sit behind clock gates of the RTL, four clients a gate, which brings the workload power from 130.23 mW (run48) to 128.10 mW. Placement holds the nets between the pins and their buffers, so no later repair removes an input buffer.
 
-The table comes from signoff19 and from our own checks on run48, run from the working checkout between commits dfea1df and 40dd160, whose check scripts and cases are those of 40dd160 (make measure, clock_slew, clock_report, paths, series_cost, check_gating, check_spares, equiv, scan_flush, four_state_reset, eco_trial, metal_eco_case), unless a row names another run.
+The table comes from signoff20 and from our own checks on run50 in the same `make signoff` (make measure, clock_slew, clock_report, paths, series_cost, check_gating, check_spares, equiv, scan_flush, four_state_reset, footprint, views, abstract_check, port_slack, unit_map, power_record, metal_eco_case), unless a row names another run.
 Sign-off figures rest on the kit's typical-only memory views and are estimates where the memories take part.
 
-| target | limit | 1.3 (signoff16, run44) | 1.4 (signoff19, run48) |
+| target | limit | 1.3 (signoff16, run44) | 1.4 (signoff20, run50) |
 |---|---|---|---|
-| workload power, typical corner | at most 130 mW | 126.3 mW (clock 29.1 mW) | **130.2 mW, over the goal** (clock 31.2 mW) |
-| setup, every mode and corner, extracted, 5% OCV | slack >= 0, and at least +30 ps at SS from 1.3 | +45.6 ps (func, SS), +70.2 ps (shift, SS) | +45.2 ps (func, SS, at `u_oam.g_port[6].u_port.c2_limit[12]`), +148.3 ps (shift, SS) |
-| setup of the control classes, flow's extraction, SS | at least +55 ps from 1.3 | +72.9 ps at worst (crossing; engine loop +92.5, maps and commit +90.4, gate enable +92.7) | +87.8 ps at worst (maps and commit; engine loop +94.7, crossing +93.1, gate enable +103.8) |
-| control ends under the series bar of the costliest spare (LVT XOR2 in series), flow's extraction, SS | only the ends named for the release's run (ours, from 1.3) | 2 of 20,239 under 86.7 ps, the core reset synchronizer's recovery checks | 1 of 20,195 under 87.9 ps, `u_maps.read_word[15]` at +87.8 ps, named in runs/series_ends_run48.txt |
-| hold, every mode and corner, gating checks included | slack >= 0 | +8.5 ps (FF, into a memory write address) | +7.1 ps (FF, into a memory write data pin) |
-| routing, DRC deck, LVS, slew, capacitance | clean | 0 router violations, DRC and LVS pass, electrical pass | 0 router violations, DRC and LVS pass; **electrical fails**: `mf_strobe` meets logic with no input buffer |
-| clock transition at every tree pin, SS, TT and FF, both modes | at most 60 ps from 1.3 | 49.7 / 38.9 / 38.1 ps | 50.9 / 44.2 / 43.1 ps at SS / TT / FF, none over 60 (make clock_slew) |
-| static IR drop, 43.2 um bumps | at most 2% per rail | 1.22% (8.5 mV) | 1.29% (9.0 mV) |
-| die area, outline and pins, held since the freeze | at most 56,900 um2 | 55,973 um2, equal to 1.2's (make footprint) | 55,973 um2, the floorplan of 1.3 (make footprint not run on 1.4) |
-| clock insertion, flops and memory clock pins | at most 380 ps | 322.3 / 241.8 / 198.4 ps | 328.4 / 262.0 / 225.5 ps at SS / TT / FF |
-| skew, with the memories' stated internal arrivals | at most 60 ps | 46.3 / 45.7 / 47.3 ps | 46.1 / 48.7 / 53.5 ps |
-| clock gates, levels to their flops | at most one buffer level | at most 1 (1,864 gates) | at most 1 (1,806 gates) |
-| SLVT share | at most 25% of cells | 5.8% | 5.6% |
-| hold buffers | under 7% of cell area | 2.7% | 2.8% |
+| workload power, typical corner | at most 130 mW | 126.3 mW (clock 29.1 mW) | 128.1 mW (clock 30.0 mW) |
+| setup, every mode and corner, extracted, 5% OCV | slack >= 0, and at least +30 ps at SS from 1.3 | +45.6 ps (func, SS), +70.2 ps (shift, SS) | +47.9 ps (func, SS, from `scan_in[14]`), +143.8 ps (shift, SS) |
+| setup of the control classes, flow's extraction, SS | at least +55 ps from 1.3 | +72.9 ps at worst (crossing; engine loop +92.5, maps and commit +90.4, gate enable +92.7) | +95.8 ps at worst (maps and commit; engine loop +107.7, crossing +112.3, gate enable +99.9) |
+| control ends under the series bar of the costliest spare (LVT XOR2 in series), flow's extraction, SS | only the ends named for the release's run (ours, from 1.3) | 2 of 20,239 under 86.7 ps, the core reset synchronizer's recovery checks | none of 20,246 under 87.8 ps (runs/series_ends_run50.txt names none) |
+| hold, every mode and corner, gating checks included | slack >= 0 | +8.5 ps (FF, into a memory write address) | +9.3 ps (FF, into a shadow map flop's scan input) |
+| routing, DRC deck, LVS, slew, capacitance | clean | 0 router violations, DRC and LVS pass, electrical pass | 0 router violations, DRC and LVS pass, electrical pass (every input meets a buffer) |
+| clock transition at every tree pin, SS, TT and FF, both modes | at most 60 ps from 1.3 | 49.7 / 38.9 / 38.1 ps | 51.5 / 37.7 / 34.7 ps, none over 60 |
+| static IR drop, 43.2 um bumps | at most 2% per rail | 1.22% (8.5 mV) | 1.15% (8.0 mV) |
+| die area, outline and pins, held since the freeze | at most 56,900 um2 | 55,973 um2, equal to 1.2's (make footprint) | 55,973 um2, equal to 1.2's (make footprint) |
+| clock insertion, flops and memory clock pins | at most 380 ps | 322.3 / 241.8 / 198.4 ps | 329.5 / 262.0 / 224.3 ps at SS / TT / FF |
+| skew, with the memories' stated internal arrivals | at most 60 ps | 46.3 / 45.7 / 47.3 ps | 44.1 / 48.9 / 52.4 ps |
+| clock gates, levels to their flops | at most one buffer level | at most 1 (1,864 gates) | at most 1 (1,857 gates) |
+| SLVT share | at most 25% of cells | 5.8% | 6.5% |
+| hold buffers | under 7% of cell area | 2.7% | 2.4% |
 | scan shift through every chain | every chain as traced | 17 of 17 | 17 of 17 |
 | control outputs after reset, four-state | none unknown | none unknown | none unknown |
-| equivalence of the final netlist | proved | proved, in two steps | proved, in two steps (make equiv on run48) |
+| equivalence of the final netlist | proved | proved, in two steps | proved, in two steps |
 | throughput | 8 blocks per cycle | 8.000 | 8.000 |
 | client latency, pin to pin | at most 92 cycles, unchanged | 70 | 70 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 (the same three survivors; CI run run49) |
-| coverage | 90% of lines and branches | 99.0% lines, 97.7% branches | 99.5% lines, 98.5% branches (CI run run49) |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 (signoff20, before the part `oam_restart`); MUTANTS54 |
+| coverage | 90% of lines and branches | 99.0% lines, 97.7% branches | 99.5% lines, 98.4% branches |
 | spare cells free | all, from 1.3 | 4,494 | 4,494 |
 | spare reach, control units / elsewhere | 10 um / 20 um | 9.5 um / 9.8 um | 9.9 um / 10.5 um |
-| cells | about 81,000 (estimate), at most 162,000 | 118,399 synthesized, 150,392 placed | 122,470 synthesized, 154,842 placed |
-| start utilization of the held core | 60 to 65% with spares and taps (ours) | 63.6% | 64.8% (the netlist alone 63.1%) |
+| cells | about 81,000 (estimate), at most 162,000 | 118,399 synthesized, 150,392 placed | 122,551 synthesized, 153,132 placed |
+| start utilization of the held core | 60 to 65% with spares and taps (ours) | 63.6% | 64.8% (the netlist alone 63.0%) |
 
 What is closed and what is open:
 
-- Closed: the nine faults, each with a run that fails on 1.3 and passes on 1.4 in RTL, and every timing target of 1.3 held (setup +45.2 ps at SS against +30 ps at sign-off, control classes +87.8 ps or more against +55 ps in the flow). Sign-off's other 26 checks pass, among them DRC, LVS, crossings, equivalence, rtl and the 20 planted faults.
-- Open, and why 1.4 is not signed off (run record signoff19): workload power 130.23 mW against the goal of 130 mW; `mf_strobe` without an input buffer (electrical); and gate-level `reset_core` from a random start state and from all ones, where a read cut by a core reset ends OKAY with data 0. The last is a fault of the mended design or of the bench, not yet traced, and it passes from a zero start in RTL and at gate level. runs/signoff.csv keeps the record of 1.3, and our own checks views, abstract, footprint, port slack, power record and the equivalence fault cases were not run on 1.4.
-- The metal-only trial on run48 (make eco_trial): the spare XOR2 in series on the engine's `event_data[7]` leaves +69.6 ps from +129.9 ps, needs no hold repair, and its equivalence, spare, gating and clock checks pass. Its own sign-off configuration was not run whole on 1.4.
-- Where the result differs from the fault reports (run record rtl_mend1): at MF_LENGTH 1 a marked slot has one visit a multiframe, so at CV_PERIOD 1 its APS and CV blocks alternate (one CV block every two multiframes); a slot whose first OAM block leaves at u + 0 to u + 4 sends APS, CV, APS rather than APS, APS, CV; a read decoded in the fabric cycle after `rst_core_n` falls ends ERROR in 4 cycles.
+- Closed: the nine faults of 1.3, each with a run that fails on 1.3 and passes on 1.4, and the three failures of the first layout of 1.4 (run48, signoff19): power, the unbuffered `mf_strobe` and the gate-level `reset_core` from non-zero start states, each traced to its cause and mended (run record rtl_mend2). Every timing target of 1.3 holds.
+- The metal-only trial on run50 (make eco_trial, in CI): the spare XOR2 in series on the engine's `event_data[7]`, with its equivalence, spare, gating and clock checks. Its own sign-off configuration was not run whole on 1.4.
+- Where the result differs from the fault reports (run record rtl_mend1): at MF_LENGTH 1 a marked slot has one visit a multiframe, so at CV_PERIOD 1 its APS and CV blocks alternate; a slot whose first OAM block leaves at u + 0 to u + 4 sends APS, CV, APS rather than APS, APS, CV; a read decoded in the fabric cycle after `rst_core_n` falls ends ERROR in 4 cycles, and one that the core answered in time for the first fabric edge ends OKAY with its reply.
 - The crossing testbench puts back four flops by hand at the first edge, since a zero-delay simulation can't open the window itself.
-- Still open from 1.3: the leaf balance's delay step against its window, memory clock buffers at their largest size with the memories setting the skew (53.5 ps at FF), hold at FF under the flow's 10 ps margin at sign-off, typical-only memory views, the reset bound outside the timing models, three mutant survivors and two bench weaknesses (plan, section Verification).
+- `make release`, the release bars' run, was not made on 1.4; signoff20 is a whole record run with nothing pending.
+- Still open from 1.3: the leaf balance's delay step against its window, memory clock buffers at their largest size with the memories setting the skew (52.4 ps at FF), hold at FF under the flow's 10 ps margin at sign-off (+9.3 ps), typical-only memory views, the reset bound outside the timing models, the mutant survivors and two bench weaknesses (plan, section Verification).
 
 Each earlier release is rebuilt by `make` in a clean clone of its commit with an empty build folder, and judged by `make signoff`, or by `make release` with the release bars that its sign-off run used. Each commit's record in runs/signoff.csv is its own.
 
 | release | commit | flow run | sign-off run |
 |---|---|---|---|
+| 1.4 | b42d572 | run50 | signoff20 |
 | 1.3 | 3baf06d | run44 | signoff16 |
 | 1.2.1 | 338ee4f | run40 | signoff14 |
 | 1.2 | 7caafe1 | run39 | signoff12 |
