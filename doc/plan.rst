@@ -1632,7 +1632,7 @@ After every fabric reset the testbench starts two writes to OAM_SD_WINDOW whose 
      - R21
      - passes
    * - ``corners``
-     - From a random start state (Verilator's, seed 3), one after another, each from its own reset: REQUEST_COMMAND after the core reset and after REQUEST_WORD reads of other groups and words; state reads of a client without slots taken at a one-slot client's idle blocks at OAM_CV_TICK 0, eight three rounds apart and forty back to back, with the client's timer and SF against the rounds since its last CV block, SF onset and SD windows of one round under polling, and a port that is never polled; restarts of four one-slot clients without CV on port 6, each taken at a slot without a client after the round's tick and before the clients' slots, with the timer and SF read against the rounds since the restart; APS and CV blocks of each marked slot over 48 multiframes at MF_LENGTH 1, 2 and 4 and CV_PERIOD 1, 2 and 3; marked slots whose first OAM block leaves at u + 0 to u + 6 of a multiframe start u, each getting one APS and one CV block for the multiframe that starts at u; IRQ_STATUS bit 1 with no strobe since power-up and with none after a core reset; a group that sends its own SD-P, then nine far-end words that must be ignored (SD on member 0 among them) and ten that set ENG_EVENTS bit 1, FAR_END and ``ahb_irq``.
+     - From a random start state (Verilator's, seed 3), one after another, each from its own reset: REQUEST_COMMAND after the core reset and after REQUEST_WORD reads of other groups and words; state reads of a client without slots taken at a one-slot client's idle blocks at OAM_CV_TICK 0, eight three rounds apart and forty back to back, with the client's timer and SF against the rounds since its last CV block, SF onset and SD windows of one round under polling, and a port that is never polled; restarts of four one-slot clients without CV on port 6, each taken at a slot without a client after the round's tick and before the clients' slots, with the timer and SF read against the rounds since the restart; APS and CV blocks of each marked slot over 48 multiframes at MF_LENGTH 1, 2 and 4 and CV_PERIOD 1, 2 and 3; marked slots whose first OAM block leaves at u + 0 to u + 6 of a multiframe start u, each getting one APS and one CV block for the multiframe that starts at u; IRQ_STATUS bit 1 with no strobe since power-up and with none after a core reset; a group that sends its own SD-P, then nine far-end words that must be ignored (SD on member 0 among them) and ten that set ENG_EVENTS bit 1, FAR_END and ``ahb_irq``; every shadow word of the three maps, eight ports and 40 internal slots written under the hold and read back, once with a pattern and once with its complement.
      -
      - passes
 
@@ -1674,11 +1674,13 @@ Surviving mutants:
 * The software flag of event slot B inverted. The flag is written at phase 2 of every frame and read only at phase 6, and with its output inverted its own hold path inverts it in each of the four cycles between, so every read sees the written value and no input can tell it from the design. The sign-off proof does not finish in its time on this design. A copy of the RTL with this change passes ``protect`` in the simulator.
 
 The inverted member-map write enable of port 5 survived until ``protect`` read back an entry of client 2 on every port, which it now does, so it is caught.
-Three more are caught since:
+Five more are caught since:
 
 * internal slot 24 always claimed in the patch search, by the 2-slot bridge whose second pair shares slot 24 after the first pair has claimed another, through the shadow read back,
 * the pending-select condition at the end of a step stuck for group 62, by the select of group 62, whose committed state then lacks the selector,
-* the bridged term of the row-write busy check lost for group 35, by the row write to bridged group 35, which must end with ERROR.
+* the bridged term of the row-write busy check lost for group 35, by the row write to bridged group 35, which must end with ERROR,
+* the restart branch of path OAM's phase flops stuck at 0, drawn in signoff20, by part ``oam_restart`` of ``corners``,
+* bit 1 of an egress shadow word of port 3 stuck at 0, caught in signoff20 by ``corners`` and missed once part ``oam_restart`` shifted the random draws of the parts after it, since no run read back every shadow word, by part ``shadow_readback``, which writes and reads back every shadow word of every map twice, the second time with the complement.
 
 The units were also checked alone before the top-level runs.
 The maps unit has its own testbench in both simulators with a model of both map copies. It covers the strobe cases (aligned, early by 5 and by 1, on slot 0 of another round, missing, stuck high), commit requests from both sources in each of the last eight cycles before the sample and in it, the hold and step cases, an engine step asked for in the sample cycle, range errors, every register, a shorter MF_LENGTH, and resets of 5 cycles with loaded maps and from a random start. A reset of 4 cycles fails it, as expected.
@@ -1709,4 +1711,5 @@ Weaknesses:
 * The testbench predicts the engine's choice of internal slots from the search order in section Bridge patch and reads back the shadow after a bridge, so a different valid choice would be reported.
 * Run ``reset_fab`` starts its pulses on a grid of eighths of the fabric period at eight core phases. A hazard window narrower than that grid elsewhere in the cycle would be missed, as the one of the fixed fault was by random eighths.
 * The count that sets the request toggle in ``reset_fab`` holds only while every access of the run to the core ends OKAY, and it takes the request of an access to have left by its fourth fabric cycle. A slower slave would leave offsets 6 to 13 with the toggle low.
+* The model stops expecting a marked slot's OAM blocks in the cycle after a reset starts, while the egress can still send one in the next cycle or two, and then reports a mismatch. Part ``far_end_words`` of ``corners`` therefore unmarks its slots before the next part resets the block. A test that resets the block while a marked slot sends OAM would need the model mended first.
 * The latency of blocks in flight across a realigned calendar is not checked, because it is not defined.

@@ -49,4 +49,5 @@ The sign-off run took 9,157 s and ended SIGNOFF PASS, with 29 checks passed and 
 
 The three failures of signoff19 are gone (run record rtl_mend2).
 The mutation run drew one new survivor in the gated phase flops of path OAM, a restart that drops a client's phases and owed boundaries, which no run checked.
-It is listed in the plan, section Verification, with the test written for it.
+Part ``oam_restart`` of ``corners`` was written for it and catches it (clean-clone CI run run54).
+That part shifted the random draws of the parts after it, and an egress shadow bit stuck at 0, caught here by ``corners``, then survived. Part ``shadow_readback`` reads back every shadow word and catches it (plan, section Verification).

@@ -580,6 +580,63 @@
     for (int s = 0; s < CAL_SLOTS; s++)
       if (client_table[2][s] == 0)
         traffic_mode[2][s] = MODE_TAGGED;
+
+    // The model drops a protection slot one cycle after the next part's
+    // reset, while the egress may still send its OAM then, so the slots are
+    // released here first
+    foreach (groups[0].prot_slots[i]) begin
+      write_ok(prot_slot_address(groups[0].prot_port, groups[0].prot_slots[i]), 32'h0);
+      model.clear_protection_slot(groups[0].prot_port, groups[0].prot_slots[i]);
+    end
+    rounds(2);
+  endtask
+
+
+  // SHADOW READ-BACK
+  // Every shadow word of every map, port and internal slot is written and
+  // read back twice, the second pass with the complement of the first, so
+  // each flop is seen at 0 and at 1. Neighbouring words take opposite
+  // values to show a write that lands on the wrong slot. Ingress and egress
+  // entries stay below 20, so the pair is 15 and 16.
+  localparam string MAP_NAMES [3] = '{"ingress", "space", "egress"};
+
+  function automatic logic [31:0] readback_value(int map, int port, int k, int pass);
+    bit high;
+    high = ((port + k + pass) % 2) == 1;
+    if (map == 1)
+      return high ? 32'hA : 32'h5;
+    return high ? 32'd16 : 32'd15;
+  endfunction
+
+  task automatic test_shadow_readback();
+    logic [31:0] value, want;
+    longint start;
+
+    bring_up();
+    rounds(2);
+    start = cycle;
+    hold_acquire();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int map = 0; map < 3; map++)
+        for (int port = 0; port < PORTS; port++)
+          for (int k = 0; k < MAX_SLOTS; k++)
+            shadow_write(map, port, k, readback_value(map, port, k, pass));
+
+      for (int map = 0; map < 3; map++)
+        for (int port = 0; port < PORTS; port++)
+          for (int k = 0; k < MAX_SLOTS; k++) begin
+            read_ok(map_address(SHADOW_BASE, map, port, k), value);
+            want = readback_value(map, port, k, pass);
+            if (value !== want)
+              fail($sformatf("shadow read-back pass %0d: %s map port %0d slot %0d reads %h, want %h", pass,
+                             MAP_NAMES[map], port, k, value, want));
+          end
+    end
+
+    write_ok(REG_CONTROL, 32'h0);
+    $display("BENCH %s: shadow read-back of %0d words twice in %0d cycles", test_name, 3 * PORTS * MAX_SLOTS,
+             cycle - start);
     rounds(2);
   endtask
 
@@ -590,7 +647,7 @@
   // resets the block but not the bench, so the bench's own state goes back
   // to its start values before every later test.
   string corner_order [$] = '{"request_command", "oam_polling", "oam_restart", "prot_oam_rate", "prot_oam_start",
-                              "strobe_missing", "far_end_words"};
+                              "strobe_missing", "far_end_words", "shadow_readback"};
 
   function automatic void bench_state_clear();
     core_reset_bench();
@@ -644,6 +701,7 @@
         "prot_oam_start": test_prot_oam_start();
         "strobe_missing": test_strobe_missing();
         "far_end_words": test_far_end_words();
+        "shadow_readback": test_shadow_readback();
         default: fail($sformatf("unknown corner test %s", corner_order[i]));
       endcase
       $display("BENCH %s: %s done at cycle %0d, %0d errors", test_name, corner_order[i], cycle,

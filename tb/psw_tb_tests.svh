@@ -1931,6 +1931,15 @@
 
   initial begin
     wait (test_start);
+    if (test_name == "shadow_readback") begin
+      void'($urandom(seed));
+      test_shadow_readback();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
     if (test_name == "corners") begin
       void'($urandom(seed));
       test_corners();
@@ -1957,6 +1966,7 @@
     test_known |= (name == "strobe_missing");
     test_known |= (name == "request_command");
     test_known |= (name == "far_end_words");
+    test_known |= (name == "shadow_readback");
     test_known |= (name == "corners");
     if (!test_known) begin
       fail($sformatf("unknown test %s", name));
