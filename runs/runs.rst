@@ -568,3 +568,23 @@ Area is the standard-cell area with the memories, from the placer.
      - 0
      - 37,405
      - stopped in make series_cost: the costs of run50 differ by up to 0.1 ps from flow/series_cost.txt of run48 (renewed in af10823)
+   * - run53
+     - clean clone of ec7c56d with an empty HOME, .ci/run (CI, beside our own checks of signoff20)
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped by hand in the function checks, once the trial's equivalence was seen to fail in make signoff (mended in b42d572); a stray stop also ended one mutant's run
+   * - run54
+     - clean clone of b42d572 with an empty HOME, .ci/run (CI, beside the sign-off function checks ci55): final DEF equal to run50's
+     - final
+     - +43.7
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 37,405
+     - function checks (mutants 26 of 30 and 20 of 20, the restart mutant caught), crossing cases, the layout's checks, equivalence, series costs, paths, the metal-only trial (equivalence proved register by register) and its refusal cases, early sign-off: all passed, .ci/run exit 0 in about 4757 s

@@ -9,8 +9,8 @@ The block holds 42 SRAM macros and about 122,000 cells at the planned 40 interna
 
 This is **release 1.4**, **signed off**: an all-layer revision of release 1.3 that mends nine faults found at the pins and in the reset crossings, with the outline, pins and memory places of 1.2 and 1.3 (run records rtl_mend1 and rtl_mend2, plan section Release 1.4, release note Purine-PSW release 1.4).
 Flow run run50 is the layout of 1.4. `make signoff SIGNOFF_FLAGS=--record` on it, started at commit 05f342d, is sign-off run signoff20: **SIGNOFF PASS** in 9,157 s, with 29 checks passed and nothing pending, and its figures are the record in runs/signoff.csv (run record signoff20).
-The later commits add a bench part for a surviving mutant (e26da73), mend our own equivalence step of the metal-only trial (b42d572), and renew the series references and documents; none changes an input of the layout or of sign-off's checks of the design.
-CI: `.ci/run` from a clean clone of b42d572 with an empty HOME (run54) is recorded in runs/runs.rst; clean clones of 05f342d and aa8a3a8 built the same final DEF as run50 (run51, run52).
+The later commits add two bench parts for surviving mutants (e26da73, 7a2d399), mend our own equivalence step of the metal-only trial (b42d572), and renew the series references and documents; none changes an input of the layout.
+CI: `.ci/run` from a clean clone of b42d572 with an empty HOME passed (run54), with a final DEF equal to run50's; sign-off's function checks on the bench of 7a2d399 pass (ci55).
 
 - Path OAM now counts every tick and window of a client whatever the state accesses, a protection path at MF_LENGTH 1 sends CV blocks, a multiframe start next to a slot's clear keeps its flag, STROBE_MISSING no longer waits for a first strobe, REQUEST_COMMAND reads back the last command (0 after reset), and the far end's SD on member 0 is ignored. Each has a part of the run `corners` that fails on the RTL of 1.3, and a planted fault in the sign-off configuration.
 - The reset copies that cross the clock domains reach the crossing and the AHB-Lite slave through one flop of their own domain, so neither a fabric reset alone can replay an access nor a core reset alone leave HREADYOUT low. The crossing keeps its reply through a core reset, so a read that the core answered in time for the slave's first fabric edge ends OKAY with its true reply. The crossing testbench (`make cross`, in CI) fails on 1.3 and on the first layout of 1.4 (run48).
@@ -40,7 +40,7 @@ Sign-off figures rest on the kit's typical-only memory views and are estimates w
 | equivalence of the final netlist | proved | proved, in two steps | proved, in two steps |
 | throughput | 8 blocks per cycle | 8.000 | 8.000 |
 | client latency, pin to pin | at most 92 cycles, unchanged | 70 | 70 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 (signoff20, before the part `oam_restart`); MUTANTS54 |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 20 of 20 | 27 of 30, 20 of 20, the three survivors of 1.3 with their written reasons (sign-off's function checks ci55 at 7a2d399; signoff20 read 26 of 30 before parts `oam_restart` and `shadow_readback`) |
 | coverage | 90% of lines and branches | 99.0% lines, 97.7% branches | 99.5% lines, 98.4% branches |
 | spare cells free | all, from 1.3 | 4,494 | 4,494 |
 | spare reach, control units / elsewhere | 10 um / 20 um | 9.5 um / 9.8 um | 9.9 um / 10.5 um |
@@ -54,13 +54,14 @@ What is closed and what is open:
 - Where the result differs from the fault reports (run record rtl_mend1): at MF_LENGTH 1 a marked slot has one visit a multiframe, so at CV_PERIOD 1 its APS and CV blocks alternate; a slot whose first OAM block leaves at u + 0 to u + 4 sends APS, CV, APS rather than APS, APS, CV; a read decoded in the fabric cycle after `rst_core_n` falls ends ERROR in 4 cycles, and one that the core answered in time for the first fabric edge ends OKAY with its reply.
 - The crossing testbench puts back four flops by hand at the first edge, since a zero-delay simulation can't open the window itself.
 - `make release`, the release bars' run, was not made on 1.4; signoff20 is a whole record run with nothing pending.
-- Still open from 1.3: the leaf balance's delay step against its window, memory clock buffers at their largest size with the memories setting the skew (52.4 ps at FF), hold at FF under the flow's 10 ps margin at sign-off (+9.3 ps), typical-only memory views, the reset bound outside the timing models, the mutant survivors and two bench weaknesses (plan, section Verification).
+- The model stops expecting a marked slot's OAM one cycle after a reset while the egress can still send it, so `corners` unmarks its slots before a reset (a bench weakness, plan section Verification).
+- Still open from 1.3: the leaf balance's delay step against its window, memory clock buffers at their largest size with the memories setting the skew (52.4 ps at FF), hold at FF under the flow's 10 ps margin at sign-off (+9.3 ps), typical-only memory views, the reset bound outside the timing models, three mutant survivors and two bench weaknesses (plan, section Verification).
 
 Each earlier release is rebuilt by `make` in a clean clone of its commit with an empty build folder, and judged by `make signoff`, or by `make release` with the release bars that its sign-off run used. Each commit's record in runs/signoff.csv is its own.
 
 | release | commit | flow run | sign-off run |
 |---|---|---|---|
-| 1.4 | b42d572 | run50 | signoff20 |
+| 1.4 | 7a2d399 | run50 | signoff20 |
 | 1.3 | 3baf06d | run44 | signoff16 |
 | 1.2.1 | 338ee4f | run40 | signoff14 |
 | 1.2 | 7caafe1 | run39 | signoff12 |
