@@ -77,8 +77,8 @@ Failing lines on the RTL of 1.3
 Every run passes on the RTL of 1.4, and so do all earlier runs unchanged (20 runs, 70.2 s of runs), with the crossing testbench's ten cases (about 37 s with its build).
 The window cases write back a flop 1 ps after the first edge that follows the pin's fall. On 1.4 that write is a no-op, since no load has seen the copy yet.
 
-Where the result differs from the fault reports
------------------------------------------------
+Behaviour that the documents of 1.4 state anew
+----------------------------------------------
 
 - At MF_LENGTH 1 a marked slot has one visit a multiframe. One CV block every CV_PERIOD multiframes together with the APS blocks can't be met at CV_PERIOD 1, so APS and CV blocks alternate there (24 of each per slot in 48 multiframes). At CV_PERIOD 2 and 3 the slot sends one CV block every CV_PERIOD multiframes and APS blocks in the others.
 - Because a CV flag that waited behind an APS block goes first, a slot whose first OAM block leaves at u + 0 to u + 4 sends APS, CV, APS, not APS, APS, CV. Each multiframe still gets one APS and one CV block.

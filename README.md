@@ -51,7 +51,7 @@ What is closed and what is open:
 
 - Closed: the nine faults of 1.3, each with a run that fails on 1.3 and passes on 1.4, and the three failures of the first layout of 1.4 (run48, signoff19): power, the unbuffered `mf_strobe` and the gate-level `reset_core` from non-zero start states, each traced to its cause and mended (run record rtl_mend2). Every timing target of 1.3 holds.
 - The metal-only trial on run50 (make eco_trial, in CI): the spare XOR2 in series on the engine's `event_data[7]`, with its equivalence, spare, gating and clock checks. Its own sign-off configuration was not run whole on 1.4.
-- Where the result differs from the fault reports (run record rtl_mend1): at MF_LENGTH 1 a marked slot has one visit a multiframe, so at CV_PERIOD 1 its APS and CV blocks alternate; a slot whose first OAM block leaves at u + 0 to u + 4 sends APS, CV, APS rather than APS, APS, CV; a read decoded in the fabric cycle after `rst_core_n` falls ends ERROR in 4 cycles, and one that the core answered in time for the first fabric edge ends OKAY with its reply.
+- At MF_LENGTH 1 a marked slot has one visit a multiframe, so its APS and CV blocks alternate where both are due. A read decoded in the fabric cycle after `rst_core_n` falls ends ERROR in 4 cycles, and one that the core answered in time for the first fabric edge ends OKAY with its reply.
 - The crossing testbench puts back four flops by hand at the first edge, since a zero-delay simulation can't open the window itself.
 - `make release`, the release bars' run, was not made on 1.4; signoff20 is a whole record run with nothing pending.
 - The model stops expecting a marked slot's OAM one cycle after a reset while the egress can still send it, so `corners` unmarks its slots before a reset (a bench weakness, plan section Verification).
